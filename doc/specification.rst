@@ -1,0 +1,334 @@
+Dorado-OFM specification
+========================
+
+Dorado-OFM maps up to 16 ODUflex clients from the OTN switch into one 400G
+FlexE group. Each cycle it takes up to eight 64-bit ODU words on the west edge,
+keeps every client in an elastic store spread over 16 single-port 256x64 SRAM
+banks, justifies each client into its FlexE calendar slots by GMP, and hands
+eight 66-bit blocks a cycle to the FlexE shim on the east edge. The block is one
+flat ASAP7 level, ``dorado_ofm``, clocked at 1.0 GHz by ``clk``. An APB register
+file runs on its own clock, ``pclk``.
+
+Ports, registers and the order of colliding requests are specified in the
+interface description (doc/interface.rst). This page gives the behaviour, the
+derived sizes and the structure that verification and implementation rely on.
+
+Parameters
+----------
+
+============== ======= =====================================================
+Name           Value   Meaning
+============== ======= =====================================================
+``CLIENTS``    16      clients; 12 to 24 are accepted
+``CW``         4       client field width (5 above 16 clients)
+``POOL_DEPTH`` 64      write stage entries (derived below)
+``FIFO_DEPTH`` 14      output FIFO entries (derived below)
+``LEAD``       24      common lead target in rounds
+``REACH``      50      furthest round ahead of the read round that may be written
+``LEAD_MIN``   4       nearest round ahead of the read round that may be written
+============== ======= =====================================================
+
+Calendar, rounds and positions
+------------------------------
+
+A calendar has 80 slots. Entry *s* either names a client or is unassigned.
+Client *c* holds *n_c* slots. A calendar round is one pass over the 80 slots,
+read as ten slot groups of eight; group *g* holds slots 8g to 8g+7, and lane
+*i* of the output carries slot 8g+i.
+
+The read side keeps an absolute round counter *r* (16 bits, wrapping) that
+starts at 0 when the core leaves reset. A GMP period is 64 rounds for every
+client, and period *n* covers rounds 64n to 64n+63. Period boundaries are
+common to all clients.
+
+A position is a slot *s* in a round *r*. Within period *n*, client *c* has
+P = 64 n_c positions, numbered j = 1 to P in time order: round by round, and
+within a round in ascending slot order. The rank of slot *s* is the number of
+the client's slots below *s*, so the position of (r, s) is
+j = (r - 64n) n_c + rank(s) + 1.
+
+Frame buffer bank map
+---------------------
+
+With k = floor(s/16), position (r, s) is stored in
+
+* bank (s + (2k+1) r) mod 16,
+* row (5r + k) mod 256.
+
+The eight slots of group *g* share k = floor(g/2), so a grant reads eight
+consecutive banks starting at base = (8g + (2k+1) r) mod 16, all at one row.
+Groups 2k and 2k+1 read complementary halves. Each bank holds five positions a
+round, so rounds *r* to *r* + 50 occupy 255 distinct rows of every bank. A
+word may therefore be written at a round from ``r_read + LEAD_MIN`` to
+``r_read + REACH``, where ``r_read`` is the round of the latest grant.
+
+The rotation of each grant is carried down the read pipeline with it and sets
+both the lane select and the banks the write stage may use. No read ever waits
+for a bank.
+
+With every client held at a lead of exactly 24 rounds, a word for round r+24
+that arrives while round *r* is read lands on bank base + 8 mod 16, because
+(2k+1) 24 = 8 mod 16 for every *k*. The common lead target is chosen for this
+reason: at the target, the writes of a group fall in the half that the same
+group's read leaves free.
+
+GMP
+---
+
+For period *n*, client *c* has a data count Cn(n). Position *j* is data when
+(j Cn) mod P < Cn and stuff otherwise. Position 1 is therefore never data. It
+carries the client's control block, which holds Cn(n+1), whenever Cn(n) or
+Cn(n+1) is not zero, and an idle block otherwise. A period holds exactly Cn
+data positions. Cn is 0 for a disabled client and for a client that waits
+for its start (below), and otherwise lies in [P/8, P-1].
+
+The read side decides data or stuff with an accumulator per client,
+A = (j Cn) mod P, taken at the client's last position read. A lane of client
+*c* that is the t-th (t = 1 to 8) of that client's lanes in the group is data
+when (A + t Cn) mod P < Cn, and after the group A advances by the client's
+lane count. The engine keeps the table T[t] = (t Cn) mod P, t = 1 to 8, for
+each client and period, so the per-client update is one add and one
+conditional subtract.
+
+The writer walks data positions instead. With q = floor(P/Cn) and
+rem = P mod Cn, the m-th data position is j_m = ceil(m P / Cn) and the
+error term e_m = ceil(m rem / Cn) Cn - m rem lies in [0, Cn). From the state
+(j_m, e_m), the t-th next data position is
+
+  j_{m+t} = j_m + Q[t] + (e_m < U[t] ? 1 : 0),
+  e_{m+t} = e_m - U[t] + (e_m < U[t] ? Cn : 0),
+
+with U[t] = (t rem) mod Cn and Q[t] = t q + floor(t rem / Cn), for t = 1 to 8.
+A period starts at j_0 = 0, e_0 = 0. The tables T, U and Q are built for each
+client when its Cn for a period is known, and are held for two periods (the
+period being read and the next), indexed by the period's lowest bit.
+
+Data count law
+~~~~~~~~~~~~~~
+
+The engine measures each client at the grant of group 0 of round 64n-4, four
+rounds before period *n* starts, and derives Cn(n+1) there, so that the
+control blocks of round 64n can carry it. At that grant it samples
+
+* W, the client's words written so far (16-bit absolute count),
+* R, the client's data positions read so far (16-bit absolute count),
+* F = W - R, the fill in words,
+* A = W - W', the words that arrived since the previous measurement.
+
+The target fill is 24 rounds of data at the current rate, F* = 3 Cn(n-1) / 8
+(integer, rounded down). The law is
+
+  Cn(n+1) = clamp(A + (F - F*) / 4, P/8, P-1)
+
+with the division an arithmetic shift. With a constant arrival rate the fill
+error e = F - F* obeys e(n+1) = e(n) - e(n-1)/4, whose two poles lie at 1/2, so
+the error halves every period without overshoot.
+
+The nominal count from the client setup replaces the law for the first two
+periods after a client starts and for the first two periods after a calendar
+switch, because the measured arrivals then describe another rate or another
+calendar. The nominal count is clamped like the law's.
+
+Ingress rule
+~~~~~~~~~~~~
+
+A client's rate lies between a quarter of its slots' capacity and
+(P-1)/P of it less the clock tolerance, since one position of each period
+carries the control block. In any window of W cycles a client delivers at most
+its rate times W plus one word per slot that it holds. The block does not police
+the rule. A word that cannot be placed, because its client is disabled, waits
+for its start, or would land beyond the reach, is dropped and counted in the
+client's drop counter.
+
+Client start, stop and underflow
+--------------------------------
+
+A client starts when it is enabled, when a calendar switch gives it its first
+slots, and after an underflow. Starting arms the client: its words are dropped
+until its start period is within reach, and it then writes from position 1 of
+that period.
+
+* The start period p_s is the first period whose Cn has not yet been derived
+  when the client is armed, and that has slots for the client.
+* Cn(p_s) and Cn(p_s+1) are the nominal count; the periods before p_s that
+  are not yet derived get Cn = 0.
+* Words are accepted once the read round reaches 64 p_s - 24, and the first is
+  placed at the first data position of p_s. The lead starts at the target.
+* When the writer starts, its written count W is set to the value that R will
+  have at the start of p_s, so that F counts only words actually written.
+
+An underflow is a data position that is read while the client's written count
+does not cover it (R + t > W for the t-th data lane). The lane sends the fill
+block instead of bank data, the client's underflow counter counts it, and the
+client is armed again. A disabled client's positions are all idle blocks, and a
+client that is disabled while it runs keeps its current period's count, so its
+remaining data positions underflow and send fill blocks.
+
+Calendars and switching
+-----------------------
+
+Two calendars of 80 entries are held in core flops. One is active. Software
+writes the inactive one and then requests a switch. For each calendar the
+block builds a slot list sorted by client: for client *c*, its n_c slots in
+ascending order, and for every slot its ordinal among the client's slots in its
+group. A calendar's list is rebuilt after every write to it and takes under 200
+cycles, so it is ready long before a switch can use it.
+
+A request in period *n* switches the sequencer, the GMP engine and the writer
+together at the start of period n+2, the first boundary at least one full
+period after the request, because the writer can be 50 rounds ahead. Cn(n+2)
+and Cn(n+3) are the nominal counts of the new calendar. The writer places words
+of period n+2 and later with the new calendar's slot list. From the request
+until the switch, writes to either calendar and a second request are refused
+with ``apb_slverr``, and the status shows the switch pending. A client that
+loses all its slots must be stopped at the ingress before the request; its
+later words are dropped and counted.
+
+The ingress rate of a resized client must change when its writer crosses into
+period n+2, that is about 24 rounds (about 300 ns at the shim's pace) before
+the first block of the new calendar leaves. The store's margin, 26 rounds above
+the target lead and 20 below it, absorbs a change up to about 20 rounds early
+or late at a doubled rate.
+
+``tx_calendar`` shows the calendar with which each block was mapped.
+
+Pipeline and latency
+--------------------
+
+The sequencer walks the active calendar one slot group per grant: group 0 to
+9, then the next round. It grants in a cycle only when the output FIFO is sure
+to have an entry for the grant. Counting from the grant in cycle 0:
+
+===== ===================================================================
+Cycle Stage
+===== ===================================================================
+0     grant: sequencer registers group, round and calendar
+1     calendar lanes and client context read, accumulator update
+2     data, stuff, control or fill decision; bank base and row
+3     address, chip enable and write data in the bank input flops
+4     bank read (SRAM output)
+5     read data captured in flops next to each bank
+6     transport toward the east
+7     transport toward the east
+8     lane select (rotation of 16 banks onto 8 lanes) and block fields
+9     encoder input register
+10    output FIFO write
+===== ===================================================================
+
+The core leaves reset at the second rising edge of ``clk`` at which ``rst_n``
+is high, and the first grant is made in the cycle that this edge starts. Round
+0, group 0 is the first grant.
+
+The grant latency, from grant to the encoder input register, is 9 cycles for
+every bank. The transport flops exist for near banks too, so no bank differs.
+With the FIFO empty and ``tx_ready`` high, a block is on ``tx_block`` in cycle
+11, two cycles after its encoder input register.
+
+Output FIFO depth
+~~~~~~~~~~~~~~~~~
+
+The sequencer holds a credit count, set to ``FIFO_DEPTH`` at reset. A grant
+takes one credit, and a transfer on ``tx_valid && tx_ready`` returns one, seen
+by the sequencer one cycle later. A grant in cycle 0 occupies its entry from
+cycle 10, leaves it at the earliest in cycle 11, and its credit is seen in
+cycle 12, so 12 grants are outstanding in a steady stream at 8 blocks a cycle.
+Two more entries cover the registered credit return and the register at the
+FIFO output, so ``FIFO_DEPTH`` is 14. With ``tx_ready`` held high the block
+then grants in every cycle.
+
+Write path
+----------
+
+The ingress registers the eight lanes (cycle W0) and ranks each valid word
+within its client and cycle (W1). A word whose client number is ``CLIENTS`` or
+more is ignored. The writer (W2) holds for each client its
+period, m, j_m, e_m, W and its armed state, and in one cycle advances each
+client by its count of words, up to eight, with the tables above. A word whose
+position would fall beyond ``REACH`` is dropped, and the client's state does not
+advance for it. The next stages (W3 to W5) divide j - 1 by n_c to get the round
+within the period and the rank, look the slot up in the slot list, and turn
+round and slot into bank and row.
+
+The write stage holds placed words in a pool of ``POOL_DEPTH`` entries, each
+with its bank, row and data. In every cycle each bank that the read in flight
+leaves free takes the oldest pooled word for that bank. A word that finds the
+pool full is dropped and counted, and the pool's peak occupancy is kept in a
+register.
+
+Pool depth
+~~~~~~~~~~
+
+Words wait when their bank is being read or when several meet on one bank.
+With all clients at one lead, writes follow the read half that is free, so the
+pool stays nearly empty. Leads that differ within the band that the law holds
+bunch the writes of one round onto a few banks. The worst case found has
+16 clients of five slots at full rate whose leads differ by up to three rounds
+and whose next words all fall on four banks: 80 words reach banks 0, 4, 8 and
+12, 20 each, in 10 to 13 cycles, while each bank is free in at most half of
+those cycles. Up to 60 words then wait. ``POOL_DEPTH`` of 64 covers this case,
+and the testbench reports the measured peak against the depth.
+
+Reset and clock domains
+-----------------------
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Each is
+asserted asynchronously and released through a two-flop synchronizer in its own
+domain, and every functional flop takes the synchronized reset synchronously.
+In ``scan_mode`` the synchronizers are bypassed and every clock gate is
+enabled.
+
+Each reset also reaches the other domain through a synchronizer. Both halves
+of the register handshake return to idle while either domain is in reset, so
+no request is lost or invented.
+
+============================= ==============================================
+State                         Behaviour
+============================= ==============================================
+core in reset                 ``tx_valid`` low, ingress words ignored, all
+                              state cleared; an APB access completes at once
+                              with ``apb_slverr``
+core leaves reset             the sequencer grants from the first cycle with
+                              credit; all clients disabled, both calendars
+                              unassigned, calendar 0 active; the register
+                              handshake takes a request only once it has
+                              seen the request line low
+APB domain in reset           ``apb_ready`` low, ``apb_irq`` low; the core
+                              keeps mapping with its registers unchanged and
+                              drops a half-finished request
+both in reset                 as core in reset, with ``apb_ready`` low
+============================= ==============================================
+
+Control and registers
+---------------------
+
+The register file is an APB slave on ``pclk``. Each access to a core register
+crosses to ``clk`` as one request, held stable with its address, write data
+and direction, and comes back as one acknowledge with its read data and error.
+Both are four-phase levels through two-flop synchronizers. The register map is
+in the interface description.
+
+Structure
+---------
+
+============================= =====================================================
+Module                        Job
+============================= =====================================================
+``dorado_ofm``                top level: units, reset synchronizers, scan ports
+``ofm_ingress``               input register, per-client counts and word ranks
+``ofm_writer``                per-client write contexts, position search, reach
+                              check, position to bank and row
+``ofm_write_stage``           pool of placed words and drain into free banks
+``ofm_frame_buffer``          16 bank wrappers with their input and read-data flops
+``ofm_sram``                  wrapper of one ``fakeram_256x64``
+``ofm_sequencer``             slot group walk, rounds, credits, switch timing
+``ofm_gmp``                   read accumulators, data counts, law, tables, underflow
+``ofm_read_path``             transport, lane select and block fields
+``ofm_encoder``               encoder input register and 66-bit blocks
+``ofm_output_fifo``           output FIFO and ``tx_*`` registers
+``ofm_calendars``             two calendars and their slot lists
+``ofm_core_regs``             core-side register decode, client setup, counters
+``ofm_apb``                   APB slave and the request and acknowledge crossing
+``ofm_reset_sync``            reset synchronizer with scan bypass
+``ofm_sync``                  two-flop synchronizer
+``ofm_clock_gate``            wrapper of the kit's integrated clock gate
+============================= =====================================================
