@@ -1,44 +1,47 @@
 Dorado-OFM interface
 ====================
 
-This page lists every port and register of ``dorado_ofm`` and says what
-happens when requests meet on one address or resource. Behaviour behind the
-ports is in the specification (doc/specification.rst).
+``dorado_ofm`` takes ODU words from the OTN switch on its west edge, hands
+66-bit blocks to the FlexE shim on its east edge, and is set up over APB on a
+clock of its own. Its ports and registers are listed below, with the outcome
+wherever requests meet on one address or resource. The behaviour behind the
+ports is given in the Dorado-OFM specification.
 
 Ports
 -----
 
-===================== ===== =========== =======================================================
-Port                  Dir   Clock       Function
-===================== ===== =========== =======================================================
-``clk``               in    --          core clock, 1.0 GHz
-``rst_n``             in    async       core reset, active low
-``rx_valid[7:0]``     in    ``clk``     word valid per lane
-``rx_client[8*CW-1:0]`` in  ``clk``     client number per lane, lane i at [CW*i +: CW]
-``rx_data[511:0]``    in    ``clk``     ODU word per lane, lane i at [64*i +: 64]
-``tx_valid``          out   ``clk``     eight blocks on ``tx_block``
-``tx_ready``          in    ``clk``     the shim takes the blocks
-``tx_block[527:0]``   out   ``clk``     66-bit block per lane, lane i at [66*i +: 66]
-``tx_slot_group[3:0]`` out  ``clk``     slot group of the blocks, 0 to 9
-``tx_calendar``       out   ``clk``     calendar with which the blocks were mapped
-``pclk``              in    --          APB clock, 100 MHz, asynchronous to ``clk``
-``presetn``           in    async       APB reset, active low
-``apb_addr[11:0]``    in    ``pclk``    byte address
-``apb_sel``           in    ``pclk``    select
-``apb_enable``        in    ``pclk``    access phase
-``apb_write``         in    ``pclk``    write
-``apb_wdata[31:0]``   in    ``pclk``    write data
-``apb_rdata[31:0]``   out   ``pclk``    read data, valid with ``apb_ready``
-``apb_ready``         out   ``pclk``    access complete
-``apb_slverr``        out   ``pclk``    access refused, with ``apb_ready``
-``apb_irq``           out   ``pclk``    interrupt, level
-``scan_en``           in    --          scan shift enable
-``scan_mode``         in    --          test mode: reset bypass, clock gates open
-``scan_in[15:0]``     in    --          chain inputs
-``scan_out[15:0]``    out   --          chain outputs
-===================== ===== =========== =======================================================
+=========================== ===== =========== =======================================================
+Port                        Dir   Clock       Function
+=========================== ===== =========== =======================================================
+``clk``                     in    --          core clock, 1.0 GHz
+``rst_n``                   in    async       core reset, active low
+``rx_valid[7:0]``           in    ``clk``     word valid per lane
+``rx_client[8*CW-1:0]``     in    ``clk``     client number per lane, lane i at [CW*i +: CW]
+``rx_data[511:0]``          in    ``clk``     ODU word per lane, lane i at [64*i +: 64]
+``tx_valid``                out   ``clk``     eight blocks on ``tx_block``
+``tx_ready``                in    ``clk``     the shim takes the blocks
+``tx_block[527:0]``         out   ``clk``     66-bit block per lane, lane i at [66*i +: 66]
+``tx_slot_group[3:0]``      out   ``clk``     slot group of the blocks, 0 to 9
+``tx_calendar``             out   ``clk``     calendar with which the blocks were mapped
+``pclk``                    in    --          APB clock, 100 MHz, asynchronous to ``clk``
+``presetn``                 in    async       APB reset, active low
+``apb_addr[11:0]``          in    ``pclk``    byte address
+``apb_sel``                 in    ``pclk``    select
+``apb_enable``              in    ``pclk``    access phase
+``apb_write``               in    ``pclk``    write
+``apb_wdata[31:0]``         in    ``pclk``    write data
+``apb_rdata[31:0]``         out   ``pclk``    read data, valid with ``apb_ready``
+``apb_ready``               out   ``pclk``    access complete
+``apb_slverr``              out   ``pclk``    access refused, with ``apb_ready``
+``apb_irq``                 out   ``pclk``    interrupt, level
+``scan_en``                 in    --          scan shift enable
+``scan_mode``               in    --          test mode: reset bypass, clock gates open
+``scan_in[15:0]``           in    --          chain inputs
+``scan_out[15:0]``          out   --          chain outputs
+=========================== ===== =========== =======================================================
 
-A word enters on ``rx_valid[i]`` in any cycle; there is no backpressure. Lane
+A word enters on ``rx_valid[i]`` in any cycle; there is no backpressure. A
+word whose client number is ``CLIENTS`` or more is ignored and counted nowhere. Lane
 i of ``tx_block`` is slot 8g+i of slot group g = ``tx_slot_group``. Blocks
 leave in calendar order, one slot group per transfer, and a transfer happens on
 ``tx_valid && tx_ready``. While ``tx_valid`` is high and ``tx_ready`` low, the
@@ -64,8 +67,10 @@ Registers
 ---------
 
 Registers are 32 bits wide at word addresses. Fields not listed read 0 and
-ignore writes. An access to an address not listed completes with
-``apb_slverr``, as does any access while the core is in reset.
+ignore writes. A write to a read-only register is ignored and a read of
+``CONTROL`` returns 0, both without an error. An access to an address not
+listed completes with ``apb_slverr``, as does any access while the core is in
+reset.
 
 ============== =================== ====== =====================================================
 Address        Name                Access Fields
@@ -97,26 +102,163 @@ Address        Name                Access Fields
 ``c`` runs from 0 to ``CLIENTS``-1. ``apb_irq`` is the OR of the bits set in
 both ``IRQ_STATUS`` and ``IRQ_ENABLE``.
 
+APB access
+----------
+
+Every register is held in the core domain, so every access crosses from
+``pclk`` to ``clk`` and back. The APB side captures the access and raises a
+request, the core performs it in one ``clk`` cycle and raises an acknowledge,
+and the APB side completes the access once the acknowledge has returned. The
+request and the acknowledge are four-phase levels, each passed through a
+two-flop synchronizer. Edges below are counted from E1, the first rising edge
+of ``pclk`` at which ``apb_sel`` and ``apb_enable`` are both high.
+
+=============================== =============================================================
+Edge                            Event
+=============================== =============================================================
+E1                              address, direction and write data captured
+E2                              request raised
+E2 to E3                        request synchronized into ``clk`` in two edges, access
+                                performed in the next ``clk`` cycle and acknowledge raised,
+                                all within four ``clk`` cycles of E2
+E3, E4                          acknowledge synchronized into ``pclk``
+E5                              ``apb_ready`` raised with ``apb_rdata`` and ``apb_slverr``,
+                                request dropped
+E6                              transfer complete
+=============================== =============================================================
+
+At the nominal clocks four ``clk`` cycles are shorter than one ``pclk`` cycle,
+so an access to the running core has five wait states and, with its setup
+phase, takes seven ``pclk`` cycles (70 ns). With a slower ``clk`` the
+acknowledge can miss E3 and the access takes longer, so you must wait for
+``apb_ready`` rather than count cycles. A refused access takes the same time as
+any other.
+
+A write has taken effect in the core before ``apb_ready`` rises, and a read
+returns the value that the register held in the ``clk`` cycle of the access.
+``apb_rdata`` is valid only while ``apb_ready`` is high, and it carries no data
+when ``apb_slverr`` is set.
+
+The next access can follow at once. The APB side takes a new request only after
+the previous acknowledge has returned low, which at the nominal clocks happens
+before the next access phase, so back-to-back accesses add no wait state.
+
+``apb_irq`` is formed in the core and passed through a two-flop synchronizer,
+so it follows a change of ``IRQ_STATUS`` or ``IRQ_ENABLE`` about two ``pclk``
+cycles later.
+
 Requests that meet
 ------------------
 
-======================================================= ===============================================
-Case                                                    Outcome
-======================================================= ===============================================
-write to the active calendar                            refused with ``apb_slverr``, no change
-write to either calendar while a switch is pending      refused with ``apb_slverr``, no change
-switch request while one is pending                     refused with ``apb_slverr``
-switch request while the inactive calendar's list is    refused with ``apb_slverr``
-being built
-calendar write while its list is being built            accepted; the build restarts
-counter read while the counter counts                   the value before or after the count of that
-                                                        cycle; no count is lost
-``IRQ_STATUS`` clear in the cycle an event sets a bit   the bit stays set
-``POOL_PEAK`` write in a cycle with a higher occupancy  the register takes the new occupancy
-client setup change while the client runs               enable takes effect as described under client
-                                                        start and stop; a nominal count is used at the
-                                                        next derivation that needs it
-word for a client that is disabled, armed or beyond     dropped and counted in ``DROPS[c]``
-its reach
-APB access while the core is in reset                   completes at once with ``apb_slverr``
-======================================================= ===============================================
+================================================================ ===============================================
+Case                                                             Outcome
+================================================================ ===============================================
+write to the active calendar                                     refused with ``apb_slverr``, no change
+write to either calendar while a switch is pending               refused with ``apb_slverr``, no change
+switch request while one is pending                              refused with ``apb_slverr``
+switch request while the inactive calendar's list is being built refused with ``apb_slverr``
+calendar write while its list is being built                     accepted; the build restarts
+counter read while the counter counts                            the value before or after the count of that
+                                                                 cycle; no count is lost
+``IRQ_STATUS`` clear in the cycle an event sets a bit            the bit stays set
+``POOL_PEAK`` write in a cycle with a higher occupancy           the register takes the new occupancy
+client setup change while the client runs                        enable takes effect as described under client
+                                                                 start and stop; a nominal count is used at the
+                                                                 next derivation that needs it
+word for a client that is disabled, armed or beyond its reach    dropped and counted in ``DROPS[c]``
+APB access while the core is in reset                            completes at once with ``apb_slverr``
+================================================================ ===============================================
+
+Note that a slot list takes up to 200 ``clk`` cycles to build after a calendar
+write, which is about three accesses. Before you request a switch, poll
+``STATUS`` until the list of the inactive calendar is built, to avoid a refused
+request.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Each is
+asserted asynchronously and released through a two-flop synchronizer, and the
+flops behind it take it synchronously, so ``clk`` must run while ``rst_n`` is
+low and ``pclk`` while ``presetn`` is low. The outputs of a domain reach their
+reset values within two rising edges of its clock after its reset is asserted.
+Each reset also reaches the other domain through a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 32 32
+
+   * - Port
+     - Reset value
+     - Core in reset
+     - APB domain in reset
+   * - ``rx_valid``, ``rx_client``, ``rx_data``
+     - --
+     - ignored, and the words are neither stored nor counted
+     - taken as normal
+   * - ``tx_ready``
+     - --
+     - ignored
+     - taken as normal
+   * - ``tx_valid``
+     - 0
+     - low, so no transfer happens
+     - as normal, because the core keeps mapping
+   * - ``tx_block``, ``tx_slot_group``, ``tx_calendar``
+     - 0
+     - 0
+     - as normal
+   * - ``apb_addr``, ``apb_sel``, ``apb_enable``, ``apb_write``,
+       ``apb_wdata``
+     - --
+     - each access completes after one wait state with ``apb_slverr`` and
+       never reaches the core
+     - ignored, and no access completes
+   * - ``apb_ready``
+     - 0
+     - high for one cycle with each access
+     - low
+   * - ``apb_slverr``
+     - 0
+     - high with ``apb_ready``
+     - low
+   * - ``apb_rdata``
+     - 0
+     - 0
+     - 0
+   * - ``apb_irq``
+     - 0
+     - low within three ``pclk`` cycles, because ``IRQ_STATUS`` and
+       ``IRQ_ENABLE`` are cleared
+     - low
+   * - ``scan_en``, ``scan_mode``, ``scan_in``
+     - --
+     - not affected
+     - not affected
+   * - ``scan_out``
+     - none outside scan shift
+     - not affected
+     - not affected
+
+When both domains are in reset, the ports behave as with the core in reset,
+except that ``apb_ready`` stays low and no access completes.
+
+From the cycle in which the core leaves reset it grants slot groups whenever it
+has credit. All clients are disabled, both calendars are unassigned and
+calendar 0 is active, so every lane carries idle blocks, with ``tx_calendar``
+at 0, until you set up the clients and switch to a programmed calendar. The
+APB side sees the release two or three ``pclk`` edges after ``rst_n`` rises,
+and an access sampled before then still completes with ``apb_slverr``. The
+core then takes a request only once it has seen the request line low, so an
+access refused during the reset is never performed afterwards.
+
+For an access that has not completed when ``rst_n`` is asserted,
+``apb_ready`` is raised with ``apb_slverr`` at the next ``pclk`` edge, and any
+write that it made is cleared with the rest of the core's registers.
+
+While the APB domain is in reset, the core keeps mapping with its registers
+unchanged and drops a half-finished request. A write cut off by ``presetn``
+may therefore have been performed or not, and you must check the state that it
+was meant to change. The APB side leaves reset two or three ``pclk`` edges
+after ``presetn`` rises, and ``apb_irq`` then follows the core's interrupt
+status again after its synchronizer.

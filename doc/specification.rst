@@ -10,7 +10,7 @@ flat ASAP7 level, ``dorado_ofm``, clocked at 1.0 GHz by ``clk``. An APB register
 file runs on its own clock, ``pclk``.
 
 Ports, registers and the order of colliding requests are specified in the
-interface description (doc/interface.rst). This page gives the behaviour, the
+interface description, Dorado-OFM interface. This page gives the behaviour, the
 derived sizes and the structure that verification and implementation rely on.
 
 Parameters
@@ -132,13 +132,21 @@ calendar. The nominal count is clamped like the law's.
 Ingress rule
 ~~~~~~~~~~~~
 
+The law holds every client within a band of a few rounds around the common
+lead of 24 rounds once it has settled, and within the store (``LEAD_MIN`` to
+``REACH``) through start-up and calendar switches, where the nominal counts
+set the rate. The pool depth below is sized for clients whose leads differ by up
+to three rounds.
+
 A client's rate lies between a quarter of its slots' capacity and
 (P-1)/P of it less the clock tolerance, since one position of each period
 carries the control block. In any window of W cycles a client delivers at most
 its rate times W plus one word per slot that it holds. The block does not police
-the rule. A word that cannot be placed, because its client is disabled, waits
-for its start, or would land beyond the reach, is dropped and counted in the
-client's drop counter.
+the rule. A word that cannot be placed is dropped and counted in the client's
+drop counter: its client is disabled or waits for its start, its position lies
+beyond ``REACH``, or its position lies nearer than ``LEAD_MIN`` to the read
+round. A late word does not advance the client's position, so the reader soon
+meets the unwritten positions, and the underflow restarts the client.
 
 Client start, stop and underflow
 --------------------------------
@@ -160,9 +168,12 @@ that period.
 An underflow is a data position that is read while the client's written count
 does not cover it (R + t > W for the t-th data lane). The lane sends the fill
 block instead of bank data, the client's underflow counter counts it, and the
-client is armed again. A disabled client's positions are all idle blocks, and a
-client that is disabled while it runs keeps its current period's count, so its
-remaining data positions underflow and send fill blocks.
+client is armed again. A disabled client's positions are all idle blocks once
+both its counts are 0. A client that is disabled while it runs keeps the counts
+already derived for the current and the next period, so its remaining data
+positions in those periods underflow and send fill blocks, and control blocks
+announce the counts as usual. An underflow of a disabled client is counted but
+does not arm it; enabling it arms it.
 
 Calendars and switching
 -----------------------
@@ -172,7 +183,8 @@ writes the inactive one and then requests a switch. For each calendar the
 block builds a slot list sorted by client: for client *c*, its n_c slots in
 ascending order, and for every slot its ordinal among the client's slots in its
 group. A calendar's list is rebuilt after every write to it and takes under 200
-cycles, so it is ready long before a switch can use it.
+cycles. A switch request while the inactive calendar's list is being built is
+refused, so software reads ``STATUS`` before it requests a switch.
 
 A request in period *n* switches the sequencer, the GMP engine and the writer
 together at the start of period n+2, the first boundary at least one full
@@ -332,3 +344,17 @@ Module                        Job
 ``ofm_sync``                  two-flop synchronizer
 ``ofm_clock_gate``            wrapper of the kit's integrated clock gate
 ============================= =====================================================
+
+Open items
+----------
+
+* The store gives each client 51 rounds of its positions: 255 words for a
+  client of five slots and 51 words for a client of one slot, against the 256
+  words per client asked for at 16 clients. No bank map of 16 single-port
+  banks that was examined gives every client 256 words with fixed-latency
+  reads.
+* The calendar switches at a GMP period boundary, which a FlexE overhead frame
+  boundary (8184 rounds) meets only once in 65,472 rounds, and the block has
+  no input that gives the shim's frame phase. A switch that the far end can
+  follow needs a frame-phase input and a switch only where both boundaries
+  meet, announced to the shim one frame ahead.
