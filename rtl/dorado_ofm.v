@@ -241,7 +241,6 @@ module dorado_ofm #(
   wire [16*64-1:0]        bank_write_data;
   wire [7:0]              pool_peak;
   wire [3:0]              pool_drop_inc;
-  wire [CLIENTS*4-1:0]    pool_drop_client;
 
   assign read_mask = s2_valid ? ({8'd0, 8'hff} << s2_base) | ({8'd0, 8'hff} >> (5'd16 - {1'b0, s2_base})) : 16'd0;
 
@@ -270,6 +269,7 @@ module dorado_ofm #(
   ofm_frame_buffer u_frame_buffer (
     .clk             (clk),
     .reset           (core_reset),
+    .scan_mode       (scan_mode),
     .read_mask       (read_mask),
     .read_row        (s2_row),
     .bank_write      (bank_write),
