@@ -1,0 +1,2 @@
+tb/ofm_model.sv
+tb/dorado_ofm_tb.sv

@@ -1,0 +1,1178 @@
+// Dorado-OFM top-level testbench
+
+module dorado_ofm_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import ofm_model_pkg::*;
+
+  // Register map
+  localparam logic [11:0] REG_ID           = 12'h000;
+  localparam logic [11:0] REG_CONFIG       = 12'h004;
+  localparam logic [11:0] REG_CONTROL      = 12'h008;
+  localparam logic [11:0] REG_STATUS       = 12'h00C;
+  localparam logic [11:0] REG_IRQ_STATUS   = 12'h010;
+  localparam logic [11:0] REG_IRQ_ENABLE   = 12'h014;
+  localparam logic [11:0] REG_POOL_PEAK    = 12'h018;
+  localparam logic [11:0] REG_ROUND        = 12'h01C;
+  localparam logic [11:0] REG_CLIENT_SETUP = 12'h100;
+  localparam logic [11:0] REG_CLIENT_COUNT = 12'h180;
+  localparam logic [11:0] REG_CAL0         = 12'h200;
+  localparam logic [11:0] REG_CAL1         = 12'h400;
+  localparam logic [11:0] REG_WORDS        = 12'h600;
+  localparam logic [11:0] REG_DROPS        = 12'h680;
+  localparam logic [11:0] REG_UNDERFLOWS   = 12'h700;
+  localparam logic [11:0] REG_POOL_DROPS   = 12'h780;
+
+  localparam logic [31:0] ID_VALUE = 32'h4F464D01;
+
+  localparam int READY_HIGH    = 0;
+  localparam int READY_PATTERN = 1;
+  localparam int READY_RANDOM  = 2;
+  localparam int READY_LOW     = 3;
+
+  localparam int FLOW_OFF  = 0;
+  localparam int FLOW_RATE = 1;
+  localparam int FLOW_LEAD = 2;
+
+  // Plusargs
+  real   period_ns = 1.0;
+  string test_name = "workload";
+  int    seed = 1;
+  int    corrupt = -1;
+
+  // Ports
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic [7:0]   rx_valid = '0;
+  logic [8*CW-1:0] rx_client = '0;
+  logic [511:0] rx_data = '0;
+  wire          tx_valid;
+  logic         tx_ready = 1'b0;
+  wire  [527:0] tx_block;
+  wire  [3:0]   tx_slot_group;
+  wire          tx_calendar;
+  logic         pclk = 1'b0;
+  logic         presetn = 1'b0;
+  logic [11:0]  apb_addr = '0;
+  logic         apb_sel = 1'b0;
+  logic         apb_enable = 1'b0;
+  logic         apb_write = 1'b0;
+  logic [31:0]  apb_wdata = '0;
+  wire  [31:0]  apb_rdata;
+  wire          apb_ready;
+  wire          apb_slverr;
+  wire          apb_irq;
+  logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic [15:0]  scan_in = '0;
+  wire  [15:0]  scan_out;
+
+  dorado_ofm dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .rx_valid      (rx_valid),
+    .rx_client     (rx_client),
+    .rx_data       (rx_data),
+    .tx_valid      (tx_valid),
+    .tx_ready      (tx_ready),
+    .tx_block      (tx_block),
+    .tx_slot_group (tx_slot_group),
+    .tx_calendar   (tx_calendar),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .apb_addr      (apb_addr),
+    .apb_sel       (apb_sel),
+    .apb_enable    (apb_enable),
+    .apb_write     (apb_write),
+    .apb_wdata     (apb_wdata),
+    .apb_rdata     (apb_rdata),
+    .apb_ready     (apb_ready),
+    .apb_slverr    (apb_slverr),
+    .apb_irq       (apb_irq),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  ofm_model model = new();
+
+  // Bench state
+  int   bench_cycle = 0;
+  int   high_edges = 0;
+  int   low_edges = 0;
+  int   ready_mode = READY_HIGH;
+  int   ready_percent = 100;
+  int   stall_every = 0;
+  int   stall_length = 0;
+  bit   apb_abort = 1'b0;
+  int   apb_waits = 0;
+  realtime apb_ready_time = 0.0;
+  logic [31:0] random_state = 32'h1;
+
+  int      flow_mode[CLIENTS];
+  longint  flow_num[CLIENTS];
+  longint  flow_den[CLIENTS];
+  longint  flow_acc[CLIENTS];
+  int      flow_lead[CLIENTS];
+  int      flow_extra[CLIENTS];
+
+  bit   irq_cleared = 1'b0;
+  bit   pool_peak_written = 1'b0;
+  int   pace_num = 1;
+  int   pace_den = 1;
+
+  // Clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #3.3;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  function automatic int random_next();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return int'(random_state & 32'h7FFF_FFFF);
+  endfunction
+
+  // Output pace of the shim
+  function automatic bit ready_for(int t);
+    case (ready_mode)
+      READY_HIGH:    return 1'b1;
+      READY_PATTERN: return ((t * 7) % 32) >= 7;
+      READY_RANDOM: begin
+        if (stall_every > 0 && (t % stall_every) < stall_length) return 1'b0;
+        return (random_next() % 100) < ready_percent;
+      end
+      default:       return 1'b0;
+    endcase
+  endfunction
+
+  // Whether a client may send one more word this cycle
+  function automatic bit flow_can_send(int c, int sent_now);
+    int round;
+    if (flow_extra[c] > 0) return 1'b1;
+    case (flow_mode[c])
+      FLOW_RATE: return flow_acc[c] >= flow_den[c];
+      FLOW_LEAD: begin
+        if (sent_now >= 8) return 1'b0;
+        if (!model.next_word_round(c, round)) return 1'b0;
+        return round <= model.read_round() + flow_lead[c];
+      end
+      default:   return 1'b0;
+    endcase
+  endfunction
+
+  // Ingress words for the next cycle, clients interleaved over random lanes.
+  // Burst words go first so that a burst arrives at once.
+  task automatic drive_ingress();
+    int lane_client[8];
+    int lane_seq[8];
+    int sent_now[CLIENTS];
+    int candidates[CLIENTS];
+    int count;
+    int total;
+    int pick;
+    int chosen[8];
+    bit used[8];
+    logic [7:0] valid;
+    logic [8*CW-1:0] clients;
+    logic [511:0] data;
+    for (int c = 0; c < CLIENTS; c++) begin
+      sent_now[c] = 0;
+      if (flow_mode[c] == FLOW_RATE) flow_acc[c] += flow_num[c];
+    end
+    total = 0;
+    while (total < 8) begin
+      count = 0;
+      for (int c = 0; c < CLIENTS; c++)
+        if (flow_extra[c] > 0) candidates[count++] = c;
+      if (count == 0)
+        for (int c = 0; c < CLIENTS; c++)
+          if (flow_can_send(c, sent_now[c])) candidates[count++] = c;
+      if (count == 0) break;
+      pick = candidates[random_next() % count];
+      if (flow_extra[pick] > 0) flow_extra[pick]--;
+      else if (flow_mode[pick] == FLOW_RATE) flow_acc[pick] -= flow_den[pick];
+      lane_client[total] = pick;
+      lane_seq[total] = model.sent[pick];
+      model.word_sent(pick);
+      sent_now[pick]++;
+      total++;
+    end
+    for (int i = 0; i < 8; i++) used[i] = 1'b0;
+    for (int i = 0; i < total; i++) begin
+      pick = random_next() % 8;
+      while (used[pick]) pick = (pick + 1) % 8;
+      used[pick] = 1'b1;
+    end
+    count = 0;
+    for (int i = 0; i < 8; i++) if (used[i]) chosen[count++] = i;
+    valid = '0;
+    for (int i = 0; i < 8; i++) begin
+      clients[CW*i +: CW] = CW'(random_next());
+      data[64*i +: 64] = {32'(random_next()), 32'(random_next())};
+    end
+    for (int i = 0; i < total; i++) begin
+      valid[chosen[i]] = 1'b1;
+      clients[CW*chosen[i] +: CW] = CW'(lane_client[i]);
+      data[64*chosen[i] +: 64] = client_word(lane_client[i], lane_seq[i]);
+    end
+    rx_valid <= valid;
+    rx_client <= clients;
+    rx_data <= data;
+  endtask
+
+  // Core clock: reset tracking, scoreboard and stimulus
+  always @(posedge clk) begin
+    bench_cycle++;
+    if (rst_n !== 1'b1) begin
+      high_edges = 0;
+      low_edges++;
+      if (low_edges == 1) model.reset();
+      if (low_edges >= 3 && (tx_valid !== 1'b0 || tx_block !== '0 || tx_slot_group !== '0 || tx_calendar !== 1'b0))
+        bench_error($sformatf("tx outputs %b %h %h %b while the core is in reset",
+                              tx_valid, tx_block, tx_slot_group, tx_calendar));
+    end else begin
+      low_edges = 0;
+      high_edges++;
+      if (high_edges == 2) model.start();
+      if (high_edges >= 3)
+        model.tick(high_edges - 3, tx_valid, tx_ready, tx_block, tx_slot_group, tx_calendar);
+      else if (tx_valid !== 1'b0 || tx_block !== '0 || tx_slot_group !== '0 || tx_calendar !== 1'b0)
+        bench_error($sformatf("tx outputs %b %h %h %b before the core leaves reset",
+                              tx_valid, tx_block, tx_slot_group, tx_calendar));
+    end
+    tx_ready <= ready_for(bench_cycle);
+    if (model.active) drive_ingress();
+    else rx_valid <= '0;
+  end
+
+  // APB master
+  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit err, output bit done);
+    int waited;
+    rdata = '0;
+    err = 1'b0;
+    done = 1'b0;
+    @(negedge pclk);
+    apb_addr = addr;
+    apb_write = write;
+    apb_wdata = wdata;
+    apb_sel = 1'b1;
+    apb_enable = 1'b0;
+    @(negedge pclk);
+    apb_enable = 1'b1;
+    waited = 0;
+    forever begin
+      #0.2;
+      if (apb_abort) break;
+      if (apb_ready === 1'b1) begin
+        apb_waits = waited;
+        apb_ready_time = $realtime;
+        done = 1'b1;
+        rdata = apb_rdata;
+        err = apb_slverr;
+        break;
+      end
+      waited++;
+      if (waited > 100) begin
+        bench_error($sformatf("APB access to %h did not complete", addr));
+        break;
+      end
+      @(negedge pclk);
+    end
+    if (done) @(negedge pclk);
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+  endtask
+
+  // An access to the running core has five wait states at the nominal clocks
+  task automatic check_waits(input logic [11:0] addr);
+    if (period_ns <= 1.0 && apb_waits != 5)
+      bench_error($sformatf("access to %h took %0d wait states", addr, apb_waits));
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data, input bit expect_err = 1'b0);
+    logic [31:0] rdata;
+    bit err;
+    bit done;
+    apb_access(1'b1, addr, data, rdata, err, done);
+    if (done && err !== expect_err)
+      bench_error($sformatf("write %h to %h: apb_slverr %b, expected %b", data, addr, err, expect_err));
+    if (done) check_waits(addr);
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data, input bit expect_err = 1'b0);
+    bit err;
+    bit done;
+    apb_access(1'b0, addr, '0, data, err, done);
+    if (done && err !== expect_err)
+      bench_error($sformatf("read of %h: apb_slverr %b, expected %b", addr, err, expect_err));
+    if (done) check_waits(addr);
+  endtask
+
+  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] value, input string name);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== value) bench_error($sformatf("%s reads %h, expected %h", name, data, value));
+  endtask
+
+  // Waits
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_shown_round(int round);
+    while (model.shown_round() < round) @(posedge clk);
+  endtask
+
+  task automatic wait_read_round(int round);
+    while (model.read_round() < round) @(posedge clk);
+  endtask
+
+  // Pace of the shim: 25 transfers in 32 cycles, every cycle, or random with stalls
+  task automatic set_pace(int mode);
+    ready_mode = mode;
+    case (mode)
+      READY_PATTERN: begin
+        pace_num = 25;
+        pace_den = 32;
+      end
+      READY_RANDOM: begin
+        ready_percent = 70;
+        stall_every = 512;
+        stall_length = 30;
+        pace_num = 7 * (512 - 30);
+        pace_den = 10 * 512;
+      end
+      default: begin
+        pace_num = 1;
+        pace_den = 1;
+      end
+    endcase
+  endtask
+
+  // Wait for a part of the period where the read period cannot change during one access
+  task automatic wait_mid_period();
+    while (model.read_round() % PERIOD_ROUNDS < 4 || model.read_round() % PERIOD_ROUNDS > 36)
+      @(posedge clk);
+  endtask
+
+  // Software steps
+  task automatic setup_client(int c, bit enable, int nominal0, int nominal1, bit expect_err = 1'b0);
+    reg_write(REG_CLIENT_SETUP + 12'(4 * c), {enable, 5'd0, 13'(nominal1), 13'(nominal0)}, expect_err);
+    if (!expect_err) model.set_setup(c, enable, nominal0, nominal1);
+  endtask
+
+  task automatic write_calendar(int k, int entries[SLOTS]);
+    logic [11:0] base_addr;
+    base_addr = k == 0 ? REG_CAL0 : REG_CAL1;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (entries[s] != model.cal[k][s]) begin
+        reg_write(base_addr + 12'(4 * s), entries[s] < 0 ? 32'd0 : 32'h80 | 32'(entries[s]));
+        model.set_cal_entry(k, s, entries[s]);
+      end
+    end
+  endtask
+
+  task automatic wait_list_built(int k);
+    logic [31:0] status;
+    int tries;
+    tries = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      tries++;
+    end while (!status[2 + k] && tries < 50);
+    if (!status[2 + k]) bench_error($sformatf("calendar %0d list never built", k));
+  endtask
+
+  task automatic request_switch(output int at_period);
+    logic [31:0] rdata;
+    bit err;
+    bit done;
+    int round_before;
+    int round_after;
+    wait_mid_period();
+    round_before = model.read_round();
+    apb_access(1'b1, REG_CONTROL, 32'd1, rdata, err, done);
+    round_after = model.read_round();
+    at_period = -1;
+    if (!done || err) begin
+      bench_error($sformatf("switch request at round %0d refused", round_before));
+    end else begin
+      if (round_before / PERIOD_ROUNDS != round_after / PERIOD_ROUNDS)
+        bench_error("switch request crossed a period boundary");
+      at_period = round_before / PERIOD_ROUNDS + 2;
+      model.schedule_switch(at_period);
+      $display("[%0d] switch requested in round %0d, expected at period %0d (round %0d)",
+               model.cycle, round_before, at_period, PERIOD_ROUNDS * at_period);
+    end
+  endtask
+
+  // Calendar with each client's slots spread round robin
+  function automatic void spread_calendar(int counts[CLIENTS], output int entries[SLOTS]);
+    int need[CLIENTS];
+    int next;
+    int placed;
+    for (int c = 0; c < CLIENTS; c++) need[c] = counts[c];
+    next = 0;
+    for (int s = 0; s < SLOTS; s++) begin
+      entries[s] = -1;
+      for (int step = 0; step < CLIENTS; step++) begin
+        placed = (next + step) % CLIENTS;
+        if (need[placed] > 0) begin
+          entries[s] = placed;
+          need[placed]--;
+          next = (placed + 1) % CLIENTS;
+          break;
+        end
+      end
+    end
+  endfunction
+
+  // Flow rate of count words per period at the pace of the shim (pace_num / pace_den transfers a cycle)
+  function automatic void set_rate(int c, int count);
+    flow_num[c] = longint'(count) * pace_num;
+    flow_den[c] = 640 * longint'(pace_den);
+    flow_acc[c] = (flow_den[c] * c) / longint'(CLIENTS);
+    flow_mode[c] = FLOW_RATE;
+  endfunction
+
+  function automatic void set_lead(int c, int lead);
+    flow_lead[c] = lead;
+    flow_mode[c] = FLOW_LEAD;
+  endfunction
+
+  function automatic void stop_flows();
+    for (int c = 0; c < CLIENTS; c++) begin
+      flow_mode[c] = FLOW_OFF;
+      flow_extra[c] = 0;
+    end
+  endfunction
+
+  // Test mode may be held through the reset, where it only bypasses the synchronizers
+  task automatic reset_both(bit test_mode = 1'b0);
+    stop_flows();
+    @(negedge clk);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    scan_mode = test_mode;
+    #40;
+    scan_mode = 1'b0;
+    presetn = 1'b1;
+    #20;
+    @(negedge clk);
+    rst_n = 1'b1;
+    while (!model.active) @(posedge clk);
+    wait_cycles(20);
+  endtask
+
+  // Reset, program calendar 1 and the clients, start the flows and switch
+  task automatic bring_up(int counts[CLIENTS], int nominal[CLIENTS], bit enable[CLIENTS],
+                          output int at_period);
+    reset_both();
+    $display("[%0d] core out of reset, programming", model.cycle);
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    program_and_switch(counts, nominal, enable, at_period);
+  endtask
+
+  task automatic program_and_switch(int counts[CLIENTS], int nominal[CLIENTS], bit enable[CLIENTS],
+                                    output int at_period);
+    int entries[SLOTS];
+    for (int c = 0; c < CLIENTS; c++)
+      if (enable[c] || nominal[c] != 0) setup_client(c, enable[c], nominal[c], nominal[c]);
+    spread_calendar(counts, entries);
+    write_calendar(1, entries);
+    wait_list_built(1);
+    for (int c = 0; c < CLIENTS; c++)
+      if (enable[c]) set_rate(c, nominal[c]);
+    request_switch(at_period);
+  endtask
+
+  // Freeze the output, compare the counters with the scoreboard, then drain
+  task automatic final_checks(bit exact = 1'b1);
+    logic [31:0] words[CLIENTS];
+    logic [31:0] drops[CLIENTS];
+    logic [31:0] underflows[CLIENTS];
+    logic [31:0] pool_drops;
+    logic [31:0] irq_status;
+    logic [31:0] pool_peak;
+    int stale_total;
+    int drop_total;
+    int underflow_total;
+    $display("[%0d] stopping traffic for the counter checks", model.cycle);
+    stop_flows();
+    wait_cycles(40);
+    ready_mode = READY_LOW;
+    while (model.credit > 0) @(posedge clk);
+    wait_cycles(40);
+    for (int c = 0; c < CLIENTS; c++) begin
+      reg_read(REG_WORDS + 12'(4 * c), words[c]);
+      reg_read(REG_DROPS + 12'(4 * c), drops[c]);
+      reg_read(REG_UNDERFLOWS + 12'(4 * c), underflows[c]);
+    end
+    reg_read(REG_POOL_DROPS, pool_drops);
+    reg_read(REG_IRQ_STATUS, irq_status);
+    reg_read(REG_POOL_PEAK, pool_peak);
+    model.check_until = model.grants;
+    ready_mode = READY_HIGH;
+    while (model.shown < model.check_until) @(posedge clk);
+    wait_cycles(4);
+
+    stale_total = 0;
+    drop_total = 0;
+    underflow_total = 0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      stale_total += model.stale[c];
+      drop_total += int'(drops[c]);
+      underflow_total += int'(underflows[c]);
+      if (int'(underflows[c]) != model.fills[c])
+        bench_error($sformatf("UNDERFLOWS[%0d] is %0d, %0d fill blocks seen", c, underflows[c], model.fills[c]));
+      if (exact && !model.lossy[c]) begin
+        if (model.synced[c] ? int'(drops[c]) != model.skipped[c] + model.gaps[c]
+                            : int'(drops[c]) < model.skipped[c] + model.gaps[c])
+          bench_error($sformatf("DROPS[%0d] is %0d, %0d words missing at the output",
+                                c, drops[c], model.skipped[c] + model.gaps[c]));
+        if (int'(words[c]) + int'(drops[c]) != model.words_since_start(c))
+          bench_error($sformatf("WORDS[%0d] %0d + DROPS %0d differ from %0d words sent",
+                                c, words[c], drops[c], model.words_since_start(c)));
+      end else begin
+        if (int'(drops[c]) < model.skipped[c] + model.gaps[c])
+          bench_error($sformatf("DROPS[%0d] is %0d, %0d words missing at the output",
+                                c, drops[c], model.skipped[c] + model.gaps[c]));
+        if (int'(words[c]) + int'(drops[c]) > model.words_since_start(c) ||
+            int'(words[c]) + int'(drops[c]) + int'(pool_drops) < model.words_since_start(c))
+          bench_error($sformatf("WORDS[%0d] %0d + DROPS %0d do not account for %0d words sent",
+                                c, words[c], drops[c], model.words_since_start(c)));
+      end
+    end
+    if (int'(pool_drops) < stale_total)
+      bench_error($sformatf("POOL_DROPS is %0d, %0d stale blocks seen", pool_drops, stale_total));
+    if (exact && pool_drops != 0)
+      bench_error($sformatf("POOL_DROPS is %0d", pool_drops));
+    if (pool_drops != 0 && !pool_peak_written && int'(pool_peak[7:0]) != POOL_DEPTH)
+      bench_error($sformatf("POOL_PEAK is %0d after %0d words found the pool full", pool_peak[7:0], pool_drops));
+    if (!irq_cleared) begin
+      if (irq_status[0] !== (drop_total != 0))
+        bench_error($sformatf("IRQ_STATUS %h with %0d drops", irq_status, drop_total));
+      if (irq_status[1] !== (underflow_total != 0))
+        bench_error($sformatf("IRQ_STATUS %h with %0d underflows", irq_status, underflow_total));
+      if (pool_drops != 0 && !irq_status[2])
+        bench_error($sformatf("IRQ_STATUS %h with %0d pool drops", irq_status, pool_drops));
+    end
+    $display("[%0d] counters: drops %0d, underflows %0d, pool drops %0d, pool peak %0d of %0d",
+             model.cycle, drop_total, underflow_total, pool_drops, pool_peak[7:0], POOL_DEPTH);
+    for (int c = 0; c < CLIENTS; c++)
+      if (model.delivered[c] > 0)
+        $display("client %0d: %0d words checked, leads %0d to %0d rounds, %0d dropped, %0d fill blocks",
+                 c, model.delivered[c], model.lead_min[c], model.lead_max[c], drops[c], model.fills[c]);
+  endtask
+
+  task automatic figure(string name, int value);
+    $display("FIGURE %s %0d", name, value);
+  endtask
+
+  task automatic finish_run();
+    if (model.latency_samples == 0) bench_error("no block passed an empty FIFO");
+    else if (model.latency_min != model.latency_max)
+      bench_error($sformatf("grant latency varies from %0d to %0d cycles", model.latency_min, model.latency_max));
+    figure("grant_latency_cycles", model.latency_max);
+    figure("cycles", bench_cycle);
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", error_count);
+    $finish;
+  endtask
+
+  // Throughput over a window of whole tx_ready patterns
+  task automatic measure_throughput(string name, int window, int minimum);
+    longint transfers_before;
+    int per_kcycle;
+    transfers_before = model.transfers;
+    wait_cycles(window);
+    per_kcycle = int'(8 * 1000 * (model.transfers - transfers_before) / longint'(window));
+    figure(name, per_kcycle);
+    if (per_kcycle < minimum) bench_error($sformatf("%s is %0d, below %0d", name, per_kcycle, minimum));
+  endtask
+
+  task automatic check_client_counts();
+    logic [31:0] data;
+    int n;
+    for (int c = 0; c < CLIENTS; c++) begin
+      wait_mid_period();
+      n = model.read_round() / PERIOD_ROUNDS;
+      reg_read(REG_CLIENT_COUNT + 12'(4 * c), data);
+      if (int'(data[12:0]) != (model.cn[c][n] < 0 ? 0 : model.cn[c][n]) ||
+          int'(data[28:16]) != (model.cn[c][n + 1] < 0 ? 0 : model.cn[c][n + 1]))
+        bench_error($sformatf("CLIENT_COUNT[%0d] is %h in period %0d, model has %0d and %0d",
+                              c, data, n, model.cn[c][n], model.cn[c][n + 1]));
+    end
+  endtask
+
+  // Full calendar of sixteen five-slot clients
+  task automatic uniform_setup(output int counts[CLIENTS], output int nominal[CLIENTS],
+                               output bit enable[CLIENTS]);
+    for (int c = 0; c < CLIENTS; c++) begin
+      counts[c] = 5;
+      nominal[c] = 310 + c % 8;
+      enable[c] = 1'b1;
+    end
+  endtask
+
+  // Tests
+  task automatic test_throughput(bit peak);
+    int counts[CLIENTS];
+    int nominal[CLIENTS];
+    bit enable[CLIENTS];
+    int at_period;
+    uniform_setup(counts, nominal, enable);
+    bring_up(counts, nominal, enable, at_period);
+    wait_shown_round(PERIOD_ROUNDS * (at_period + 2));
+    $display("[%0d] measuring", model.cycle);
+    if (peak) measure_throughput("tx_peak_blocks_per_kcycle", 2048, 8000);
+    else measure_throughput("tx_blocks_per_kcycle", 2048, 6250);
+    check_client_counts();
+    wait_shown_round(PERIOD_ROUNDS * (at_period + 4));
+    final_checks();
+  endtask
+
+  task automatic test_switch();
+    int counts[CLIENTS];
+    int nominal[CLIENTS];
+    bit enable[CLIENTS];
+    int entries[SLOTS];
+    int first_switch;
+    int second_switch;
+    int round;
+    logic [31:0] data;
+    for (int c = 0; c < CLIENTS; c++) begin
+      counts[c] = c <= 12 || c == 15 ? 5 : 0;
+      nominal[c] = 300;
+      enable[c] = c <= 12 || c == 14;
+    end
+    bring_up(counts, nominal, enable, first_switch);
+    setup_client(0, 1'b1, 600, 300);
+    setup_client(14, 1'b1, 300, 0);
+    setup_client(15, 1'b0, 300, 300);
+    set_rate(15, 300);
+    wait_shown_round(PERIOD_ROUNDS * first_switch + 8);
+
+    $display("[%0d] enabling client 15 in mid-traffic", model.cycle);
+    setup_client(15, 1'b1, 300, 300);
+    counts[0] = 10;
+    counts[14] = 5;
+    spread_calendar(counts, entries);
+    write_calendar(0, entries);
+    wait_list_built(0);
+    reg_write(REG_IRQ_ENABLE, 32'h8);
+    request_switch(second_switch);
+
+    $display("[%0d] requests during the pending switch", model.cycle);
+    reg_read(REG_STATUS, data);
+    if (data[1:0] !== 2'b11) bench_error($sformatf("STATUS %h during a pending switch", data));
+    reg_write(REG_CONTROL, 32'd1, 1'b1);
+    reg_write(REG_CAL0 + 12'd12, 32'h8F, 1'b1);
+    reg_write(REG_CAL1 + 12'd12, 32'h8F, 1'b1);
+    reg_expect(REG_CAL0 + 12'd12, entries[3] < 0 ? 32'd0 : 32'h80 | 32'(entries[3]), "CAL0[3]");
+    reg_expect(REG_CAL1 + 12'd12, model.cal[1][3] < 0 ? 32'd0 : 32'h80 | 32'(model.cal[1][3]), "CAL1[3]");
+
+    // Double client 0's rate once its writer is in the new calendar's first period
+    do begin
+      @(posedge clk);
+    end while (!model.next_word_round(0, round) || round < PERIOD_ROUNDS * second_switch);
+    $display("[%0d] client 0 writer at round %0d, read round %0d: rate doubled",
+             model.cycle, round, model.read_round());
+    set_rate(0, 600);
+
+    wait_shown_round(PERIOD_ROUNDS * second_switch + 2);
+    #300;
+    if (apb_irq !== 1'b1) bench_error("apb_irq low after the switch with its interrupt enabled");
+    reg_read(REG_IRQ_STATUS, data);
+    if (!data[3]) bench_error($sformatf("IRQ_STATUS %h after the switch", data));
+    reg_read(REG_STATUS, data);
+    if (data[1:0] !== 2'b00) bench_error($sformatf("STATUS %h after the switch", data));
+    reg_write(REG_IRQ_STATUS, 32'h8);
+    #100;
+    if (apb_irq !== 1'b0) bench_error("apb_irq still high after its status bit was cleared");
+    reg_write(REG_CAL0 + 12'd12, 32'h80, 1'b1);
+    wait_shown_round(PERIOD_ROUNDS * (second_switch + 3));
+    final_checks();
+  endtask
+
+  // Send a client's words up to a lead at once, then go back to its rate
+  task automatic fill_to_lead(int c, int lead, int count);
+    int round;
+    set_lead(c, lead);
+    wait_cycles(2);
+    while (flow_can_send(c, 0)) @(posedge clk);
+    wait_cycles(2);
+    void'(model.next_word_round(c, round));
+    $display("[%0d] client %0d filled: next word at round %0d, read round %0d",
+             model.cycle, c, round, model.read_round());
+    set_rate(c, count);
+  endtask
+
+  task automatic test_reach();
+    int counts[CLIENTS];
+    int nominal[CLIENTS];
+    bit enable[CLIENTS];
+    int at_period;
+    for (int c = 0; c < CLIENTS; c++) begin
+      counts[c] = 5;
+      nominal[c] = 300;
+      enable[c] = 1'b1;
+    end
+    counts[0] = 1; nominal[0] = 16;
+    counts[1] = 1; nominal[1] = 32;
+    counts[2] = 1; nominal[2] = 16;
+    counts[3] = 1; nominal[3] = 63;
+    counts[4] = 5; nominal[4] = 319;
+    counts[5] = 10; nominal[5] = 160;
+    bring_up(counts, nominal, enable, at_period);
+    wait_shown_round(PERIOD_ROUNDS * at_period + 40);
+
+    $display("[%0d] clients 0 and 1 filled to the reach", model.cycle);
+    fill_to_lead(0, REACH - 1, 16);
+    fill_to_lead(1, REACH - 1, 32);
+    if (model.client_lead(0) < REACH - 4 || model.client_lead(1) < REACH - 4)
+      bench_error($sformatf("reach not reached: leads %0d and %0d", model.client_lead(0), model.client_lead(1)));
+    for (int p = 0; p < 3; p++) begin
+      flow_extra[2] += 1;
+      wait_shown_round(PERIOD_ROUNDS * (at_period + 1 + p) + 40);
+    end
+    wait_shown_round(PERIOD_ROUNDS * (at_period + 5));
+
+    $display("[%0d] client 1 beyond the reach", model.cycle);
+    model.lossy[1] = 1'b1;
+    flow_extra[1] += 40;
+    wait_shown_round(PERIOD_ROUNDS * (at_period + 7));
+    final_checks();
+    if (model.gaps[1] == 0) bench_error("no word of client 1 was dropped beyond the reach");
+  endtask
+
+  task automatic test_aligned();
+    int entries[SLOTS];
+    int at_period;
+    int a;
+    int i;
+    logic [31:0] pool_peak;
+    logic [31:0] pool_drops;
+    logic [31:0] drops;
+    int drops_before;
+    int drops_after;
+    reset_both();
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    for (int c = 0; c < CLIENTS; c++) setup_client(c, 1'b1, 319, 319);
+    for (int k = 0; k < 5; k++)
+      for (int c = 0; c < CLIENTS; c++) begin
+        a = c / 4;
+        i = c % 4;
+        entries[16 * k + ((4 * a - (2 * k + 1) * (LEAD + i)) % 16 + 16) % 16] = c;
+      end
+    write_calendar(1, entries);
+    wait_list_built(1);
+    for (int c = 0; c < CLIENTS; c++) set_rate(c, 319);
+    request_switch(at_period);
+    wait_shown_round(PERIOD_ROUNDS * at_period + 40);
+
+    $display("[%0d] leads lined up on banks 0, 4, 8 and 12", model.cycle);
+    for (int c = 0; c < CLIENTS; c++) set_lead(c, LEAD + c % 4);
+    wait_shown_round(model.shown_round() + LEAD + 4);
+    model.clear_leads();
+    reg_write(REG_POOL_PEAK, 32'd0);
+    pool_peak_written = 1'b1;
+    wait_shown_round(PERIOD_ROUNDS * (at_period + 4));
+    reg_read(REG_POOL_PEAK, pool_peak);
+    reg_read(REG_POOL_DROPS, pool_drops);
+    for (int c = 0; c < CLIENTS; c++)
+      $display("client %0d: leads %0d to %0d rounds", c, model.lead_min[c], model.lead_max[c]);
+    figure("pool_peak_words", int'(pool_peak[7:0]));
+    $display("pool depth %0d", POOL_DEPTH);
+    if (pool_drops != 0) bench_error($sformatf("the pool dropped %0d words within the rule", pool_drops));
+
+    $display("[%0d] traffic beyond the rule", model.cycle);
+    drops_before = 0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      reg_read(REG_DROPS + 12'(4 * c), drops);
+      drops_before += int'(drops);
+      model.lossy[c] = 1'b1;
+      model.writer_known[c] = 1'b0;
+      set_rate(c, 319);
+      if (c < 4) flow_extra[c] = 200;
+    end
+    wait_shown_round(PERIOD_ROUNDS * (at_period + 6));
+    drops_after = 0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      reg_read(REG_DROPS + 12'(4 * c), drops);
+      drops_after += int'(drops);
+    end
+    reg_read(REG_POOL_DROPS, pool_drops);
+    $display("words dropped beyond the rule: %0d at the writer, %0d in the pool",
+             drops_after - drops_before, pool_drops);
+    if (drops_after == drops_before && pool_drops == 0)
+      bench_error("traffic beyond the rule dropped nothing");
+    final_checks(1'b0);
+  endtask
+
+  task automatic test_stop();
+    int counts[CLIENTS];
+    int nominal[CLIENTS];
+    bit enable[CLIENTS];
+    int entries[SLOTS];
+    int first_switch;
+    int second_switch;
+    int third_switch;
+    int fills_before;
+    uniform_setup(counts, nominal, enable);
+    bring_up(counts, nominal, enable, first_switch);
+    wait_shown_round(PERIOD_ROUNDS * (first_switch + 1) + 8);
+
+    $display("[%0d] client 5 stopped at the ingress", model.cycle);
+    flow_mode[5] = FLOW_OFF;
+    model.allow_fill[5] = 1'b1;
+    wait_shown_round(model.shown_round() + 40);
+    if (model.fills[5] == 0) bench_error("client 5 sent no fill block after its ingress stopped");
+    setup_client(5, 1'b0, 0, nominal[5]);
+    for (int s = 0; s < SLOTS; s++) entries[s] = model.cal[1][s] == 5 ? -1 : model.cal[1][s];
+    write_calendar(0, entries);
+    wait_list_built(0);
+    request_switch(second_switch);
+    wait_shown_round(PERIOD_ROUNDS * second_switch + 8);
+    fills_before = model.fills[5];
+    model.allow_fill[5] = 1'b0;
+
+    $display("[%0d] client 5 re-enabled, %0d fill blocks so far", model.cycle, fills_before);
+    setup_client(5, 1'b1, nominal[5], nominal[5]);
+    reg_write(REG_CAL1, model.cal[1][0] < 0 ? 32'd0 : 32'h80 | 32'(model.cal[1][0]));
+    wait_list_built(1);
+    request_switch(third_switch);
+    wait_read_round(PERIOD_ROUNDS * third_switch - LEAD + 1);
+    set_rate(5, nominal[5]);
+    wait_shown_round(PERIOD_ROUNDS * (third_switch + 2));
+    if (model.first_lead[5] < LEAD - 2 || model.first_lead[5] > LEAD + 1)
+      bench_error($sformatf("client 5 restarted at a lead of %0d rounds", model.first_lead[5]));
+    final_checks();
+  endtask
+
+  task automatic test_pace();
+    int counts[CLIENTS];
+    int nominal[CLIENTS];
+    bit enable[CLIENTS];
+    int at_period;
+    for (int c = 0; c < CLIENTS; c++) begin
+      counts[c] = 5;
+      nominal[c] = 260 + 3 * c;
+      enable[c] = 1'b1;
+    end
+    bring_up(counts, nominal, enable, at_period);
+    wait_shown_round(PERIOD_ROUNDS * (at_period + 5));
+    final_checks();
+  endtask
+
+  // Write in flight when the core reset is asserted
+  task automatic reset_during_write(logic [11:0] addr, logic [31:0] value, realtime pulse);
+    logic [31:0] rdata;
+    bit err;
+    bit done;
+    realtime asserted;
+    asserted = 0.0;
+    fork
+      apb_access(1'b1, addr, value, rdata, err, done);
+      begin
+        wait (apb_enable === 1'b1);
+        @(posedge pclk);
+        #2;
+        stop_flows();
+        rst_n = 1'b0;
+        asserted = $realtime;
+        if (pulse > 0.0) begin
+          #(pulse);
+          @(negedge clk);
+          rst_n = 1'b1;
+        end
+      end
+    join
+    if (!done || !err)
+      bench_error($sformatf("write in flight at the core reset: completed %b, apb_slverr %b", done, err));
+    else if (apb_ready_time - asserted > 15.5)
+      bench_error($sformatf("apb_ready came %0.1f ns after the core reset", apb_ready_time - asserted));
+  endtask
+
+  task automatic test_reset_core();
+    int counts[CLIENTS];
+    int nominal[CLIENTS];
+    bit enable[CLIENTS];
+    int at_period;
+    logic [31:0] rdata;
+    logic [31:0] data;
+    logic [31:0] setup_value;
+    bit err;
+    bit done;
+    uniform_setup(counts, nominal, enable);
+    bring_up(counts, nominal, enable, at_period);
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    wait_shown_round(PERIOD_ROUNDS * (at_period + 1) + 20);
+    if (apb_irq !== 1'b1) bench_error("apb_irq low with drops counted and their interrupt enabled");
+
+    $display("[%0d] core reset with a write in flight", model.cycle);
+    reset_during_write(REG_CLIENT_SETUP + 12'd36, 32'h8000_004D, 0.0);
+    #30;
+    if (apb_irq !== 1'b0) bench_error("apb_irq still high three pclk cycles into the core reset");
+    #200;
+    apb_access(1'b0, REG_ID, '0, rdata, err, done);
+    if (!done || !err || rdata !== '0 || apb_waits != 1)
+      bench_error($sformatf("read in the core reset: completed %b, apb_slverr %b, data %h, %0d wait states",
+                            done, err, rdata, apb_waits));
+
+    // Release, with an access in the first APB cycle after it
+    setup_value = 32'h8000_0000 | (32'd300 << 13) | 32'd300;
+    fork
+      begin
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+      apb_access(1'b1, REG_CLIENT_SETUP + 12'd12, setup_value, rdata, err, done);
+    join
+    if (!done) bench_error("access after the core reset never completed");
+    $display("access in the first cycle after the core reset: apb_slverr %b", err);
+    while (!model.active) @(posedge clk);
+    wait_cycles(300);
+    reg_read(REG_CLIENT_SETUP + 12'd12, data);
+    if (data !== (err ? 32'd0 : setup_value))
+      bench_error($sformatf("CLIENT_SETUP[3] %h after an access with apb_slverr %b", data, err));
+    if (!err) model.set_setup(3, 1'b1, 300, 300);
+    reg_expect(REG_CLIENT_SETUP + 12'd36, 32'h0, "CLIENT_SETUP[9] written as the core reset came");
+    reg_expect(REG_STATUS, 32'hC, "STATUS after the core reset");
+    reg_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after the core reset");
+    reg_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after the core reset");
+    reg_expect(REG_CLIENT_SETUP + 12'd20, 32'h0, "CLIENT_SETUP[5] after the core reset");
+    reg_expect(REG_CAL1 + 12'd40, 32'h0, "CAL1[10] after the core reset");
+    reg_expect(REG_DROPS, 32'h0, "DROPS[0] after the core reset");
+    reg_expect(REG_WORDS + 12'd4, 32'h0, "WORDS[1] after the core reset");
+
+    // A short core reset must not let the cut write through afterwards
+    $display("[%0d] short core reset with a write in flight", model.cycle);
+    reset_during_write(REG_CLIENT_SETUP + 12'd40, 32'h8000_0037, 3.0);
+    while (!model.active) @(posedge clk);
+    wait_cycles(300);
+    reg_expect(REG_CLIENT_SETUP + 12'd40, 32'h0, "CLIENT_SETUP[10] written as a short core reset came");
+
+    $display("[%0d] traffic after the core resets", model.cycle);
+    program_and_switch(counts, nominal, enable, at_period);
+    wait_shown_round(PERIOD_ROUNDS * (at_period + 2));
+    final_checks();
+  endtask
+
+  task automatic test_reset_apb();
+    int counts[CLIENTS];
+    int nominal[CLIENTS];
+    bit enable[CLIENTS];
+    int at_period;
+    int round_before;
+    logic [31:0] rdata;
+    logic [31:0] data;
+    bit err;
+    bit done;
+    uniform_setup(counts, nominal, enable);
+    bring_up(counts, nominal, enable, at_period);
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    wait_shown_round(PERIOD_ROUNDS * (at_period + 1) + 20);
+    if (apb_irq !== 1'b1) bench_error("apb_irq low with drops counted and their interrupt enabled");
+
+    $display("[%0d] APB reset with an access in flight", model.cycle);
+    round_before = model.shown_round();
+    fork
+      apb_access(1'b1, REG_IRQ_ENABLE, 32'h5, rdata, err, done);
+      begin
+        wait (apb_enable === 1'b1);
+        #1;
+        presetn = 1'b0;
+        apb_abort = 1'b1;
+      end
+    join
+    apb_abort = 1'b0;
+
+    // An access held through the APB reset never completes
+    @(negedge pclk);
+    apb_addr = REG_ID;
+    apb_write = 1'b0;
+    apb_sel = 1'b1;
+    @(negedge pclk);
+    apb_enable = 1'b1;
+    repeat (20) begin
+      @(negedge pclk);
+      if (apb_ready !== 1'b0 || apb_slverr !== 1'b0 || apb_rdata !== '0 || apb_irq !== 1'b0)
+        bench_error($sformatf("apb_ready %b apb_slverr %b apb_rdata %h apb_irq %b in the APB reset",
+                              apb_ready, apb_slverr, apb_rdata, apb_irq));
+    end
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+    if (model.shown_round() <= round_before) bench_error("the core stopped mapping during the APB reset");
+
+    // Release, with an access in the first APB cycle after it
+    @(negedge pclk);
+    presetn = 1'b1;
+    reg_read(REG_IRQ_ENABLE, data);
+    if (data !== 32'h1 && data !== 32'h5)
+      bench_error($sformatf("IRQ_ENABLE %h after a write cut by the APB reset", data));
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    for (int c = 0; c < CLIENTS; c++)
+      reg_expect(REG_CLIENT_SETUP + 12'(4 * c), {1'b1, 5'd0, 13'(nominal[c]), 13'(nominal[c])}, "CLIENT_SETUP");
+    for (int s = 0; s < SLOTS; s += 7)
+      reg_expect(REG_CAL1 + 12'(4 * s), 32'h80 | 32'(model.cal[1][s]), "CAL1");
+    reg_expect(REG_STATUS, 32'hD, "STATUS after the APB reset");
+    #100;
+    if (apb_irq !== 1'b1) bench_error("apb_irq did not return after the APB reset");
+    wait_shown_round(PERIOD_ROUNDS * (at_period + 3));
+    final_checks();
+  endtask
+
+  task automatic test_regs();
+    logic [31:0] data;
+    int at_period;
+    logic [11:0] unlisted[12] = '{12'h020, 12'h0FC, 12'h140, 12'h1C0, 12'h340, 12'h540,
+                                  12'h640, 12'h6C0, 12'h740, 12'h784, 12'h800, 12'hFFC};
+    reset_both(1'b1);
+    $display("[%0d] register map", model.cycle);
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_CONFIG, {8'd0, 8'(FIFO_DEPTH), 8'(POOL_DEPTH), 8'(CLIENTS)}, "CONFIG");
+    wait_cycles(300);
+    reg_expect(REG_STATUS, 32'hC, "STATUS");
+    reg_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS");
+    reg_expect(REG_POOL_DROPS, 32'h0, "POOL_DROPS");
+    foreach (unlisted[i]) begin
+      reg_read(unlisted[i], data, 1'b1);
+      reg_write(unlisted[i], 32'hFFFF_FFFF, 1'b1);
+    end
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+    reg_write(REG_CLIENT_SETUP + 12'd8, 32'hFFFF_FFFF);
+    reg_expect(REG_CLIENT_SETUP + 12'd8, 32'h83FF_FFFF, "CLIENT_SETUP[2]");
+    reg_write(REG_CLIENT_SETUP + 12'd8, 32'h0);
+    reg_write(REG_CAL1 + 12'd316, 32'hFFFF_FFFF);
+    reg_expect(REG_CAL1 + 12'd316, 32'h8F, "CAL1[79]");
+    reg_write(REG_CAL1 + 12'd316, 32'h0);
+    reg_write(REG_CAL0 + 12'd316, 32'h81, 1'b1);
+    reg_expect(REG_CAL0 + 12'd316, 32'h0, "CAL0[79] after a refused write");
+    reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    reg_expect(REG_IRQ_ENABLE, 32'hF, "IRQ_ENABLE");
+    reg_expect(REG_CONTROL, 32'h0, "CONTROL");
+
+    // Words for a disabled client are dropped and counted
+    set_rate(7, 320);
+    wait_cycles(100);
+    flow_mode[7] = FLOW_OFF;
+    wait_cycles(20);
+    reg_expect(REG_DROPS + 12'd28, 32'(model.words_since_start(7)), "DROPS[7]");
+    reg_expect(REG_WORDS + 12'd28, 32'h0, "WORDS[7]");
+    reg_read(REG_IRQ_STATUS, data);
+    if (data !== 32'h1) bench_error($sformatf("IRQ_STATUS %h after drops", data));
+    if (apb_irq !== 1'b1) bench_error("apb_irq low with a dropped word");
+    reg_write(REG_IRQ_STATUS, 32'h1);
+    reg_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after its clear");
+    if (apb_irq !== 1'b0) bench_error("apb_irq high after its status was cleared");
+    irq_cleared = 1'b1;
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    reg_write(REG_POOL_PEAK, 32'h0);
+    pool_peak_written = 1'b1;
+    reg_expect(REG_POOL_PEAK, 32'h0, "POOL_PEAK");
+
+    // Round counter follows the grants
+    begin
+      int round_first;
+      int round_last;
+      round_first = model.read_round();
+      reg_read(REG_ROUND, data);
+      round_last = model.read_round();
+      if (int'(data[15:0]) < round_first || int'(data[15:0]) > round_last || data[31:16] != 0)
+        bench_error($sformatf("ROUND %h, grants were in rounds %0d to %0d", data, round_first, round_last));
+    end
+
+    // A request right after a calendar write may find its list still being built
+    begin
+      logic [31:0] rdata;
+      bit err;
+      bit done;
+      int round_first;
+      wait_mid_period();
+      reg_write(REG_CAL1 + 12'd20, 32'h0);
+      round_first = model.read_round();
+      apb_access(1'b1, REG_CONTROL, 32'd1, rdata, err, done);
+      $display("[%0d] request right after a calendar write: apb_slverr %b", model.cycle, err);
+      if (!err) begin
+        if (round_first / PERIOD_ROUNDS != model.read_round() / PERIOD_ROUNDS)
+          bench_error("switch request crossed a period boundary");
+        model.schedule_switch(round_first / PERIOD_ROUNDS + 2);
+        at_period = round_first / PERIOD_ROUNDS + 2;
+      end
+    end
+
+    // Switch to the empty calendar 1
+    if (model.switch_period < 0) begin
+      wait_list_built(1);
+      request_switch(at_period);
+    end
+    reg_read(REG_STATUS, data);
+    if (data[1:0] !== 2'b10) bench_error($sformatf("STATUS %h during a pending switch", data));
+    reg_write(REG_CONTROL, 32'd1, 1'b1);
+    reg_write(REG_CAL1, 32'h80, 1'b1);
+    wait_shown_round(PERIOD_ROUNDS * at_period + 4);
+    reg_expect(REG_STATUS, 32'hD, "STATUS after the switch");
+    reg_write(REG_CAL1, 32'h80, 1'b1);
+    reg_write(REG_CAL0, 32'h83);
+    model.set_cal_entry(0, 0, 3);
+    reg_expect(REG_CAL0, 32'h83, "CAL0[0]");
+    reg_expect(REG_CLIENT_COUNT, 32'h0, "CLIENT_COUNT[0]");
+    final_checks();
+  endtask
+
+  // Watchdog
+  initial begin
+    #(150us);
+    bench_error("watchdog: the run did not finish");
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("corrupt=%d", corrupt));
+    void'($value$plusargs("max_errors=%d", error_limit));
+    random_state = 32'(seed) * 32'h9E3779B9 + 32'h1234567;
+    if (random_state == 0) random_state = 32'h1;
+    model.corrupt_at = corrupt;
+    for (int c = 0; c < CLIENTS; c++) begin
+      flow_mode[c] = FLOW_OFF;
+      flow_num[c] = 0;
+      flow_den[c] = 1;
+      flow_acc[c] = 0;
+      flow_lead[c] = LEAD;
+      flow_extra[c] = 0;
+    end
+    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    set_pace(test_name == "peak" ? READY_HIGH : test_name == "pace" ? READY_RANDOM : READY_PATTERN);
+    case (test_name)
+      "workload":   test_throughput(1'b0);
+      "peak":       test_throughput(1'b1);
+      "switch":     test_switch();
+      "reach":      test_reach();
+      "aligned":    test_aligned();
+      "stop":       test_stop();
+      "pace":       test_pace();
+      "reset_core": test_reset_core();
+      "reset_apb":  test_reset_apb();
+      "regs":       test_regs();
+      default:      bench_error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
