@@ -93,10 +93,11 @@ Address        Name                Access Fields
                                           [28:16] Cn of the next period
 0x200 + 4s     ``CAL0[s]``         RW     [CW-1:0] client, [7] slot assigned; s = 0 to 79
 0x400 + 4s     ``CAL1[s]``         RW     as ``CAL0``
-0x600 + 4c     ``WORDS[c]``        RO     words placed in the store, wrapping
+0x600 + 4c     ``WORDS[c]``        RO     words accepted by the writer, wrapping
 0x680 + 4c     ``DROPS[c]``        RO     words dropped, wrapping
 0x700 + 4c     ``UNDERFLOWS[c]``   RO     fill blocks sent, wrapping
-0x780          ``POOL_DROPS``      RO     words dropped because the write pool was full
+0x780          ``POOL_DROPS``      RO     words dropped because the write pool was full;
+                                          they are also in ``WORDS[c]``
 ============== =================== ====== =====================================================
 
 ``c`` runs from 0 to ``CLIENTS``-1. ``apb_irq`` is the OR of the bits set in

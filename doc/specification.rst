@@ -25,7 +25,7 @@ Name           Value   Meaning
 ``FIFO_DEPTH`` 14      output FIFO entries (derived below)
 ``LEAD``       24      common lead target in rounds
 ``REACH``      50      furthest round ahead of the read round that may be written
-``LEAD_MIN``   4       nearest round ahead of the read round that may be written
+``LEAD_MIN``   14      nearest round ahead of the read round that may be written
 ============== ======= =====================================================
 
 Calendar, rounds and positions
@@ -263,9 +263,19 @@ round and slot into bank and row.
 
 The write stage holds placed words in a pool of ``POOL_DEPTH`` entries, each
 with its bank, row and data. In every cycle each bank that the read in flight
-leaves free takes the oldest pooled word for that bank. A word that finds the
-pool full is dropped and counted, and the pool's peak occupancy is kept in a
-register.
+leaves free takes a pooled word for that bank, in round-robin order over the
+entries, so a word waits for at most ``POOL_DEPTH`` - 1 writes of its bank. A
+bank is free at least once in every two grants, so a word leaves the pool
+within about 130 cycles, 13 rounds at the fastest read pace. ``LEAD_MIN`` is 14
+rounds for this reason: a word is never read while it still waits.
+
+A word that finds no free entry is dropped. The write stage reports each
+dropped word with its client and its index in the client's written count, and
+the writer cuts the client's written count back to the lowest dropped index
+and stops the client. The engine then sees the positions from that word on as
+unwritten, sends fill blocks for them and restarts the client like any
+underflow. So a full pool loses words and counts them, but no stale word ever
+leaves as data. The pool's peak occupancy is kept in a register.
 
 Pool depth
 ~~~~~~~~~~

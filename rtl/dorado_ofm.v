@@ -195,43 +195,53 @@ module dorado_ofm #(
   wire [8*4-1:0]          place_bank;
   wire [8*8-1:0]          place_row;
   wire [511:0]            place_data;
+  wire [8*CW-1:0]         place_client;
+  wire [8*16-1:0]         place_index;
   wire [CLIENTS*4-1:0]    accept_inc;
   wire [CLIENTS*4-1:0]    drop_inc;
+  wire [7:0]              pool_drop_valid;
+  wire [8*CW-1:0]         pool_drop_client;
+  wire [8*16-1:0]         pool_drop_index;
 
   ofm_writer #(
     .CLIENTS (CLIENTS),
     .CW      (CW)
   ) u_writer (
-    .clk            (clk),
-    .reset          (core_reset),
-    .ing_valid      (ing_valid),
-    .ing_client     (ing_client),
-    .ing_rank       (ing_rank),
-    .ing_data       (ing_data),
-    .ing_count      (ing_count),
-    .client_enable  (client_enable),
-    .read_round     (read_round),
-    .cal_active     (cal_active),
-    .switch_pending (switch_pending),
-    .switch_period  (switch_period),
-    .cal_slot_count (cal_slot_count),
-    .cal_list_base  (cal_list_base),
-    .cal_slot_list  (cal_slot_list),
-    .table_count    (table_count),
-    .table_q        (table_q),
-    .table_u        (table_u),
-    .table_period   (table_period),
-    .table_ready    (table_ready),
-    .start_arm      (start_arm),
-    .start_period   (start_period),
-    .start_written  (start_written),
-    .written_count  (written_count),
-    .place_valid    (place_valid),
-    .place_bank     (place_bank),
-    .place_row      (place_row),
-    .place_data     (place_data),
-    .accept_inc     (accept_inc),
-    .drop_inc       (drop_inc)
+    .clk              (clk),
+    .reset            (core_reset),
+    .ing_valid        (ing_valid),
+    .ing_client       (ing_client),
+    .ing_rank         (ing_rank),
+    .ing_data         (ing_data),
+    .ing_count        (ing_count),
+    .client_enable    (client_enable),
+    .read_round       (read_round),
+    .cal_active       (cal_active),
+    .switch_pending   (switch_pending),
+    .switch_period    (switch_period),
+    .cal_slot_count   (cal_slot_count),
+    .cal_list_base    (cal_list_base),
+    .cal_slot_list    (cal_slot_list),
+    .table_count      (table_count),
+    .table_q          (table_q),
+    .table_u          (table_u),
+    .table_period     (table_period),
+    .table_ready      (table_ready),
+    .start_arm        (start_arm),
+    .start_period     (start_period),
+    .start_written    (start_written),
+    .written_count    (written_count),
+    .place_valid      (place_valid),
+    .place_bank       (place_bank),
+    .place_row        (place_row),
+    .place_data       (place_data),
+    .place_client     (place_client),
+    .place_index      (place_index),
+    .accept_inc       (accept_inc),
+    .drop_inc         (drop_inc),
+    .pool_drop_valid  (pool_drop_valid),
+    .pool_drop_client (pool_drop_client),
+    .pool_drop_index  (pool_drop_index)
   );
 
   // Write stage
@@ -245,22 +255,28 @@ module dorado_ofm #(
   assign read_mask = s2_valid ? ({8'd0, 8'hff} << s2_base) | ({8'd0, 8'hff} >> (5'd16 - {1'b0, s2_base})) : 16'd0;
 
   ofm_write_stage #(
+    .CW         (CW),
     .POOL_DEPTH (POOL_DEPTH)
   ) u_write_stage (
-    .clk             (clk),
-    .reset           (core_reset),
-    .scan_mode       (scan_mode),
-    .place_valid     (place_valid),
-    .place_bank      (place_bank),
-    .place_row       (place_row),
-    .place_data      (place_data),
-    .read_mask       (read_mask),
-    .bank_write      (bank_write),
-    .bank_write_row  (bank_write_row),
-    .bank_write_data (bank_write_data),
-    .pool_peak       (pool_peak),
-    .pool_peak_clear (pool_peak_clear),
-    .pool_drop_inc   (pool_drop_inc)
+    .clk              (clk),
+    .reset            (core_reset),
+    .scan_mode        (scan_mode),
+    .place_valid      (place_valid),
+    .place_bank       (place_bank),
+    .place_row        (place_row),
+    .place_data       (place_data),
+    .place_client     (place_client),
+    .place_index      (place_index),
+    .read_mask        (read_mask),
+    .bank_write       (bank_write),
+    .bank_write_row   (bank_write_row),
+    .bank_write_data  (bank_write_data),
+    .pool_peak        (pool_peak),
+    .pool_peak_clear  (pool_peak_clear),
+    .pool_drop_inc    (pool_drop_inc),
+    .pool_drop_valid  (pool_drop_valid),
+    .pool_drop_client (pool_drop_client),
+    .pool_drop_index  (pool_drop_index)
   );
 
   // Frame buffer

@@ -1,6 +1,7 @@
 // Write pool
 
 module ofm_write_stage #(
+  parameter CW         = 4,
   parameter POOL_DEPTH = 64
 ) (
   input  wire              clk,
@@ -11,6 +12,8 @@ module ofm_write_stage #(
   input  wire [8*4-1:0]    place_bank,
   input  wire [8*8-1:0]    place_row,
   input  wire [511:0]      place_data,
+  input  wire [8*CW-1:0]   place_client,
+  input  wire [8*16-1:0]   place_index,
 
   input  wire [15:0]       read_mask,
   output reg  [15:0]       bank_write,
@@ -19,7 +22,10 @@ module ofm_write_stage #(
 
   output reg  [7:0]        pool_peak,
   input  wire              pool_peak_clear,
-  output reg  [3:0]        pool_drop_inc
+  output reg  [3:0]        pool_drop_inc,
+  output reg  [7:0]        pool_drop_valid,
+  output reg  [8*CW-1:0]   pool_drop_client,
+  output reg  [8*16-1:0]   pool_drop_index
 );
 
   // Entries are arranged in eight columns, each taking at most one word a cycle
@@ -259,6 +265,27 @@ module ofm_write_stage #(
       rotation <= rotation + taken_total[2:0];
       pool_drop_inc <= word_total - taken_total;
     end
+  end
+
+  // Report the dropped lanes with their client and data index, the last words in lane order
+  reg [7:0] lane_dropped;
+
+  always @(*) begin
+    for (lane = 0; lane < 8; lane = lane + 1)
+      lane_dropped[lane] = place_valid[lane] && word_slot[lane*4 +: 4] >= open_total;
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      pool_drop_valid <= 8'd0;
+    end else begin
+      pool_drop_valid <= lane_dropped;
+    end
+  end
+
+  always @(posedge clk) begin
+    pool_drop_client <= place_client;
+    pool_drop_index <= place_index;
   end
 
   // Occupancy and its peak

@@ -36,13 +36,19 @@ module ofm_writer #(
   output reg  [8*4-1:0]             place_bank,
   output reg  [8*8-1:0]             place_row,
   output reg  [511:0]               place_data,
+  output reg  [8*CW-1:0]            place_client,
+  output reg  [8*16-1:0]            place_index,
   output reg  [CLIENTS*4-1:0]       accept_inc,
-  output reg  [CLIENTS*4-1:0]       drop_inc
+  output reg  [CLIENTS*4-1:0]       drop_inc,
+
+  input  wire [7:0]                 pool_drop_valid,
+  input  wire [8*CW-1:0]            pool_drop_client,
+  input  wire [8*16-1:0]            pool_drop_index
 );
 
   // Window of writable rounds ahead of the read round
   localparam REACH    = 50;
-  localparam LEAD_MIN = 4;
+  localparam LEAD_MIN = 14;
 
   // Offsets within a period at which each bound starts and stops growing
   localparam [5:0] REACH_LAST = 63 - REACH;
@@ -95,6 +101,7 @@ module ofm_writer #(
       reg         error_wrap;
       reg         error_plus;
       reg  [15:0] written;
+      reg         stopped;
 
       // Position bounds of the even and odd period among this and the following
       reg  [12:0] reach_even;
@@ -104,10 +111,12 @@ module ofm_writer #(
       reg  [12:0] ahead_even;
       reg  [12:0] ahead_odd;
 
+      localparam [CW-1:0] CLIENT_ID = c;
+
       wire        parity = period[0];
       wire [9:0]  period_following = period + 10'd1;
       wire [3:0]  word_count = ing_count[c*4 +: 4];
-      wire        running = client_enable[c] && !start_arm[c];
+      wire        running = client_enable[c] && !start_arm[c] && !stopped;
 
       // Select the tables of this period and the following one
       wire [12:0]  count_even = table_count[c*13 +: 13];
@@ -333,13 +342,42 @@ module ofm_writer #(
         end
       end
 
-      // Count the written words one cycle after acceptance
+      // Find the first word of this client that the pool dropped
+      // The pool drops a suffix of the lanes, and ranks rise with the lane, so the lowest lane
+      // carries the lowest data index.
+      reg        pool_hit;
+      reg [15:0] pool_index;
+
+      always @(*) begin
+        pool_hit = 1'b0;
+        pool_index = 16'd0;
+        for (t = 7; t >= 0; t = t - 1)
+          if (pool_drop_valid[t] && pool_drop_client[t*CW +: CW] == CLIENT_ID) begin
+            pool_hit = 1'b1;
+            pool_index = pool_drop_index[t*16 +: 16];
+          end
+      end
+
+      // Stop the client at its first pool drop until it is armed again
+      // Later drop reports of a stopped client carry higher indices and are ignored. Words of the
+      // client still in the pipeline are written, but lie at or above the written count.
+      always @(posedge clk) begin
+        if (reset || start_arm[c]) begin
+          stopped <= 1'b0;
+        end else if (pool_hit) begin
+          stopped <= 1'b1;
+        end
+      end
+
+      // Count the written words one cycle after acceptance, and cut the count back at a pool drop
       always @(posedge clk) begin
         if (reset) begin
           written <= 16'd0;
         end else if (start_arm[c]) begin
           written <= start_written[c*16 +: 16];
-        end else begin
+        end else if (pool_hit && !stopped) begin
+          written <= pool_index;
+        end else if (!stopped) begin
           written <= written + {12'd0, accept_inc[c*4 +: 4]};
         end
       end
@@ -516,22 +554,30 @@ module ofm_writer #(
   end
 
   // Keep the lanes within the accepted prefix of their client
+  // The written count here covers every word accepted before this lane's cycle, so adding the
+  // rank gives the data index. Behind a pool drop the count is cut back and the index comes out
+  // low, which is harmless because a stopped client ignores further drop reports.
   reg [7:0]      w3_accept;
+  reg [8*16-1:0] w3_index;
   reg [8*2-1:0]  w3_word_period;
   reg [8*7-1:0]  w3_base;
   reg [3:0]      client_accept;
+  reg [15:0]     client_written;
 
   always @(*) begin
     for (lane = 0; lane < 8; lane = lane + 1) begin
       client_accept = 4'd0;
+      client_written = 16'd0;
       w3_base[lane*7 +: 7] = 7'd0;
       for (client = 0; client < CLIENTS; client = client + 1)
         if (w3_client[lane*CW +: CW] == client[CW-1:0]) begin
           client_accept = accept_inc[client*4 +: 4];
+          client_written = written_count[client*16 +: 16];
           w3_base[lane*7 +: 7] = w3_calendar[lane] ? cal_list_base[(CLIENTS + client)*7 +: 7] :
                                                      cal_list_base[client*7 +: 7];
         end
       w3_accept[lane] = w3_valid[lane] && ({1'b0, w3_rank[lane*3 +: 3]} < client_accept);
+      w3_index[lane*16 +: 16] = client_written + {13'd0, w3_rank[lane*3 +: 3]};
       w3_word_period[lane*2 +: 2] = w3_period[lane*2 +: 2] + {1'b0, !w3_this[lane]};
     end
   end
@@ -565,6 +611,8 @@ module ofm_writer #(
   reg  [7:0]      w4_calendar;
   reg  [8*7-1:0]  w4_base;
   reg  [511:0]    w4_data;
+  reg  [8*CW-1:0] w4_client;
+  reg  [8*16-1:0] w4_index;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -583,6 +631,8 @@ module ofm_writer #(
     w4_calendar <= w3_calendar;
     w4_base <= w3_base;
     w4_data <= w3_data;
+    w4_client <= w3_client;
+    w4_index <= w3_index;
   end
 
   // Divide on, lower quotient bits and the rank
@@ -611,6 +661,8 @@ module ofm_writer #(
   reg  [8*7-1:0]  w5_base;
   reg  [7:0]      w5_calendar;
   reg  [511:0]    w5_data;
+  reg  [8*CW-1:0] w5_client;
+  reg  [8*16-1:0] w5_index;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -627,6 +679,8 @@ module ofm_writer #(
     w5_base <= w4_base;
     w5_calendar <= w4_calendar;
     w5_data <= w4_data;
+    w5_client <= w4_client;
+    w5_index <= w4_index;
   end
 
   // Look the slot up and map round and slot to bank and row
@@ -665,6 +719,8 @@ module ofm_writer #(
     place_bank <= lane_bank;
     place_row <= lane_row;
     place_data <= w5_data;
+    place_client <= w5_client;
+    place_index <= w5_index;
   end
 
 endmodule
