@@ -1,0 +1,43 @@
+# Tool calls of the Dorado-OFM flow
+
+THREADS ?= 4
+ASAP7_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+
+# Synthesis: $(call synthesize,output folder,sources)
+# When SLVT runs over its share, synthesis is run again at a higher leakage
+# price, which moves cells on paths with room to LVT.
+SYNTH_TOOL = gatesyn
+SYNTH_LEAK_PRICES = 0.04 0.15 0.5
+define synthesize
+@for price in $(SYNTH_LEAK_PRICES); do \
+  echo "Synthesis: leakage price $$price"; \
+  SYNTH_LEAK_PRICE=$$price SYNTH_DIR=$(1) ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) SYNTH_THREADS=$(THREADS) \
+    $(SYNTH_TOOL) tools/synth.tcl $(2) > $(1)/synth.log 2>&1 && break; \
+  grep -q 'SLVT share .* is above' $(1)/synth.log || { tail -30 $(1)/synth.log; exit 1; }; \
+  grep 'SLVT share' $(1)/synth.log | tail -1; \
+done
+@grep -E '^(Note: \[FLOW-04[0-2]\]|SLVT share)' $(1)/synth.log
+@test -f $(1)/dorado_ofm.v
+endef
+
+# Layout: $(call layout_stage,stage name)
+# A stage fails where a query of the constraints or scripts matches nothing.
+ROUTER = laypnr
+define layout_stage
+@FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) \
+  $(ROUTER) -exit -no_init -threads $(THREADS) -log $(FLOW_DIR)/$(1).log flow/$(1).tcl > /dev/null \
+  || { grep -E 'Error|ERROR' $(FLOW_DIR)/$(1).log | tail -20; exit 1; }
+@! grep -E '\[WARNING STA-(0101|0349|0351|0354|0361|0363|0366)\]' $(FLOW_DIR)/$(1).log
+endef
+
+# Equivalence of the last layout netlist with the RTL
+EQUIV_TOOL = eqcheck
+define equivalence
+@EQUIV_DIR=$(EQUIV_DIR) ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) \
+  bash tools/equivalence.sh $(1) $(2)
+endef
+
+# Simulator
+SIMULATOR = poppy
+
+TOOL_COMMANDS = $(SYNTH_TOOL) $(ROUTER) $(EQUIV_TOOL) $(SIMULATOR)
