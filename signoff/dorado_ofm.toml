@@ -1,0 +1,77 @@
+# Dorado-OFM sign-off
+
+include = "signoff/dorado_ofm.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/dorado_ofm.v"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/dorado_ofm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dorado_ofm_shift.sdc"]
+
+# Port budgets in the modes that the specification leaves open
+# Scan ends are timed like the shim's pins in functional mode, and the
+# functional ports keep their budgets in shift.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "rx_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "tx_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Frame buffer banks
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# Crossings
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so in shift the resets drive every register directly"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asserted asynchronously, released through a two-flop synchronizer in each domain that uses the reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request$*", "u_apb.ack$*", "u_core_regs.core_irq$*"]
+reason = "four-phase request and acknowledge levels of the register handshake, and the registered interrupt, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.hold_addr*", "u_apb.hold_write$*", "u_apb.hold_wdata*", "u_apb.return_rdata*", "u_apb.return_err$*"]
+reason = "held stable from before the request or acknowledge is raised until it is seen dropped on the far side"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in and the chains stitched after the floorplan, and scan_out is tied low in the RTL"
