@@ -21,16 +21,35 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "dorado_ofm_tb",
-    "files": ["tb/ofm_model.sv", "tb/dorado_ofm_tb.sv"],
+    "files": [
+      "tb/ofm_model.sv",
+      "tb/dorado_ofm_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -40,21 +59,32 @@
       "+test=switch",
       "+test=reach",
       "+test=aligned",
+      "+test=stop",
+      "+test=pace +seed=1",
+      "+test=pace +seed=2",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=stop",
-      "+test=pace",
       "+test=regs"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/ofm_model.sv",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "Makefile",
-    "sdc": ["constraints/dorado_ofm_func.sdc"]
+    "sdc": [
+      "constraints/dorado_ofm_func.sdc"
+    ]
   },
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

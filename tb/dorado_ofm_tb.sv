@@ -34,7 +34,6 @@ module dorado_ofm_tb;
 
   localparam int FLOW_OFF  = 0;
   localparam int FLOW_RATE = 1;
-  localparam int FLOW_LEAD = 2;
 
   // Plusargs
   real   period_ns = 1.0;
@@ -116,13 +115,14 @@ module dorado_ofm_tb;
   longint  flow_num[CLIENTS];
   longint  flow_den[CLIENTS];
   longint  flow_acc[CLIENTS];
-  int      flow_lead[CLIENTS];
   int      flow_extra[CLIENTS];
 
   bit   irq_cleared = 1'b0;
   bit   pool_peak_written = 1'b0;
   int   pace_num = 1;
   int   pace_den = 1;
+  int   line_num = 1;
+  int   line_den = 1;
 
   // Clocks
   initial begin
@@ -156,18 +156,9 @@ module dorado_ofm_tb;
   endfunction
 
   // Whether a client may send one more word this cycle
-  function automatic bit flow_can_send(int c, int sent_now);
-    int round;
+  function automatic bit flow_can_send(int c);
     if (flow_extra[c] > 0) return 1'b1;
-    case (flow_mode[c])
-      FLOW_RATE: return flow_acc[c] >= flow_den[c];
-      FLOW_LEAD: begin
-        if (sent_now >= 8) return 1'b0;
-        if (!model.next_word_round(c, round)) return 1'b0;
-        return round <= model.read_round() + flow_lead[c];
-      end
-      default:   return 1'b0;
-    endcase
+    return flow_mode[c] == FLOW_RATE && flow_acc[c] >= flow_den[c];
   endfunction
 
   // Ingress words for the next cycle, clients interleaved over random lanes.
@@ -175,7 +166,6 @@ module dorado_ofm_tb;
   task automatic drive_ingress();
     int lane_client[8];
     int lane_seq[8];
-    int sent_now[CLIENTS];
     int candidates[CLIENTS];
     int count;
     int total;
@@ -186,7 +176,6 @@ module dorado_ofm_tb;
     logic [8*CW-1:0] clients;
     logic [511:0] data;
     for (int c = 0; c < CLIENTS; c++) begin
-      sent_now[c] = 0;
       if (flow_mode[c] == FLOW_RATE) flow_acc[c] += flow_num[c];
     end
     total = 0;
@@ -196,7 +185,7 @@ module dorado_ofm_tb;
         if (flow_extra[c] > 0) candidates[count++] = c;
       if (count == 0)
         for (int c = 0; c < CLIENTS; c++)
-          if (flow_can_send(c, sent_now[c])) candidates[count++] = c;
+          if (flow_can_send(c)) candidates[count++] = c;
       if (count == 0) break;
       pick = candidates[random_next() % count];
       if (flow_extra[pick] > 0) flow_extra[pick]--;
@@ -204,7 +193,6 @@ module dorado_ofm_tb;
       lane_client[total] = pick;
       lane_seq[total] = model.sent[pick];
       model.word_sent(pick);
-      sent_now[pick]++;
       total++;
     end
     for (int i = 0; i < 8; i++) used[i] = 1'b0;
@@ -358,6 +346,8 @@ module dorado_ofm_tb;
         pace_den = 1;
       end
     endcase
+    line_num = pace_num;
+    line_den = pace_den;
   endtask
 
   // Wait for a part of the period where the read period cannot change during one access
@@ -438,17 +428,12 @@ module dorado_ofm_tb;
     end
   endfunction
 
-  // Flow rate of count words per period at the pace of the shim (pace_num / pace_den transfers a cycle)
+  // Flow rate of count words per period at the line pace (line_num / line_den transfers a cycle)
   function automatic void set_rate(int c, int count);
-    flow_num[c] = longint'(count) * pace_num;
-    flow_den[c] = 640 * longint'(pace_den);
+    flow_num[c] = longint'(count) * line_num;
+    flow_den[c] = 640 * longint'(line_den);
     flow_acc[c] = (flow_den[c] * c) / longint'(CLIENTS);
     flow_mode[c] = FLOW_RATE;
-  endfunction
-
-  function automatic void set_lead(int c, int lead);
-    flow_lead[c] = lead;
-    flow_mode[c] = FLOW_LEAD;
   endfunction
 
   function automatic void stop_flows();
@@ -505,7 +490,8 @@ module dorado_ofm_tb;
     logic [31:0] pool_drops;
     logic [31:0] irq_status;
     logic [31:0] pool_peak;
-    int stale_total;
+    int lossy_fills;
+    bit any_lossy;
     int drop_total;
     int underflow_total;
     $display("[%0d] stopping traffic for the counter checks", model.cycle);
@@ -527,11 +513,13 @@ module dorado_ofm_tb;
     while (model.shown < model.check_until) @(posedge clk);
     wait_cycles(4);
 
-    stale_total = 0;
+    lossy_fills = 0;
+    any_lossy = 1'b0;
     drop_total = 0;
     underflow_total = 0;
     for (int c = 0; c < CLIENTS; c++) begin
-      stale_total += model.stale[c];
+      if (model.lossy[c] && !model.allow_fill[c]) lossy_fills += model.fills[c];
+      if (model.lossy[c]) any_lossy = 1'b1;
       drop_total += int'(drops[c]);
       underflow_total += int'(underflows[c]);
       if (int'(underflows[c]) != model.fills[c])
@@ -545,18 +533,18 @@ module dorado_ofm_tb;
           bench_error($sformatf("WORDS[%0d] %0d + DROPS %0d differ from %0d words sent",
                                 c, words[c], drops[c], model.words_since_start(c)));
       end else begin
-        if (int'(drops[c]) < model.skipped[c] + model.gaps[c])
-          bench_error($sformatf("DROPS[%0d] is %0d, %0d words missing at the output",
-                                c, drops[c], model.skipped[c] + model.gaps[c]));
+        if (int'(drops[c]) + int'(pool_drops) < model.skipped[c] + model.gaps[c])
+          bench_error($sformatf("DROPS[%0d] %0d and POOL_DROPS %0d do not cover %0d words missing at the output",
+                                c, drops[c], pool_drops, model.skipped[c] + model.gaps[c]));
         if (int'(words[c]) + int'(drops[c]) > model.words_since_start(c) ||
             int'(words[c]) + int'(drops[c]) + int'(pool_drops) < model.words_since_start(c))
           bench_error($sformatf("WORDS[%0d] %0d + DROPS %0d do not account for %0d words sent",
                                 c, words[c], drops[c], model.words_since_start(c)));
       end
     end
-    if (int'(pool_drops) < stale_total)
-      bench_error($sformatf("POOL_DROPS is %0d, %0d stale blocks seen", pool_drops, stale_total));
-    if (exact && pool_drops != 0)
+    if (lossy_fills != 0 && pool_drops == 0)
+      bench_error($sformatf("%0d fill blocks beyond the rule with no word dropped by the pool", lossy_fills));
+    if (exact && !any_lossy && pool_drops != 0)
       bench_error($sformatf("POOL_DROPS is %0d", pool_drops));
     if (pool_drops != 0 && !pool_peak_written && int'(pool_peak[7:0]) != POOL_DEPTH)
       bench_error($sformatf("POOL_PEAK is %0d after %0d words found the pool full", pool_peak[7:0], pool_drops));
@@ -572,8 +560,9 @@ module dorado_ofm_tb;
              model.cycle, drop_total, underflow_total, pool_drops, pool_peak[7:0], POOL_DEPTH);
     for (int c = 0; c < CLIENTS; c++)
       if (model.delivered[c] > 0)
-        $display("client %0d: %0d words checked, leads %0d to %0d rounds, %0d dropped, %0d fill blocks",
-                 c, model.delivered[c], model.lead_min[c], model.lead_max[c], drops[c], model.fills[c]);
+        $display("client %0d: %0d words checked, leads %0d to %0d rounds, %0d dropped, %0d skipped, %0d fill blocks, %0d restarts",
+                 c, model.delivered[c], model.lead_min[c], model.lead_max[c], drops[c],
+                 model.skipped[c] + model.gaps[c], model.fills[c], model.restarts[c]);
   endtask
 
   task automatic figure(string name, int value);
@@ -616,6 +605,19 @@ module dorado_ofm_tb;
     end
   endtask
 
+  // Settled counts follow the arrivals per period of the shim's pace
+  task automatic check_settled(int n, int rates[CLIENTS]);
+    int arrivals;
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (!model.enabled[c]) continue;
+      arrivals = (rates[c] * line_num * pace_den + line_den * pace_num / 2) / (line_den * pace_num);
+      $display("client %0d: Cn %0d in period %0d, %0d words arrive per period", c, model.cn[c][n], n, arrivals);
+      if (model.cn[c][n] < arrivals - 8 || model.cn[c][n] > arrivals + 8)
+        bench_error($sformatf("client %0d: Cn %0d in period %0d, far from %0d words arriving per period",
+                              c, model.cn[c][n], n, arrivals));
+    end
+  endtask
+
   // Full calendar of sixteen five-slot clients
   task automatic uniform_setup(output int counts[CLIENTS], output int nominal[CLIENTS],
                                output bit enable[CLIENTS]);
@@ -630,16 +632,27 @@ module dorado_ofm_tb;
   task automatic test_throughput(bit peak);
     int counts[CLIENTS];
     int nominal[CLIENTS];
+    int rates[CLIENTS];
     bit enable[CLIENTS];
     int at_period;
     uniform_setup(counts, nominal, enable);
+    rates = nominal;
+
+    // The FlexE line sets the clients' rates, so a shim that takes every block only adds stuff
+    if (peak) begin
+      line_num = 25;
+      line_den = 32;
+      for (int c = 0; c < CLIENTS; c++) nominal[c] = (rates[c] * line_num + line_den / 2) / line_den;
+    end
     bring_up(counts, nominal, enable, at_period);
+    for (int c = 0; c < CLIENTS; c++) set_rate(c, rates[c]);
     wait_shown_round(PERIOD_ROUNDS * (at_period + 2));
     $display("[%0d] measuring", model.cycle);
     if (peak) measure_throughput("tx_peak_blocks_per_kcycle", 2048, 8000);
     else measure_throughput("tx_blocks_per_kcycle", 2048, 6250);
     check_client_counts();
     wait_shown_round(PERIOD_ROUNDS * (at_period + 4));
+    check_settled(at_period + 4, rates);
     final_checks();
   endtask
 
@@ -706,22 +719,10 @@ module dorado_ofm_tb;
     final_checks();
   endtask
 
-  // Send a client's words up to a lead at once, then go back to its rate
-  task automatic fill_to_lead(int c, int lead, int count);
-    int round;
-    set_lead(c, lead);
-    wait_cycles(2);
-    while (flow_can_send(c, 0)) @(posedge clk);
-    wait_cycles(2);
-    void'(model.next_word_round(c, round));
-    $display("[%0d] client %0d filled: next word at round %0d, read round %0d",
-             model.cycle, c, round, model.read_round());
-    set_rate(c, count);
-  endtask
-
   task automatic test_reach();
     int counts[CLIENTS];
     int nominal[CLIENTS];
+    int rates[CLIENTS];
     bit enable[CLIENTS];
     int at_period;
     for (int c = 0; c < CLIENTS; c++) begin
@@ -735,21 +736,29 @@ module dorado_ofm_tb;
     counts[3] = 1; nominal[3] = 63;
     counts[4] = 5; nominal[4] = 319;
     counts[5] = 10; nominal[5] = 160;
-    bring_up(counts, nominal, enable, at_period);
-    wait_shown_round(PERIOD_ROUNDS * at_period + 40);
+    rates = nominal;
 
-    $display("[%0d] clients 0 and 1 filled to the reach", model.cycle);
-    fill_to_lead(0, REACH - 1, 16);
-    fill_to_lead(1, REACH - 1, 32);
-    if (model.client_lead(0) < REACH - 4 || model.client_lead(1) < REACH - 4)
-      bench_error($sformatf("reach not reached: leads %0d and %0d", model.client_lead(0), model.client_lead(1)));
+    // Set the nominal counts of clients 0 and 1 a fifth below their rates.
+    // Their writers then gain about 15 rounds in each nominal period and meet the reach within the rule.
+    nominal[0] = 13;
+    nominal[1] = 26;
+    bring_up(counts, nominal, enable, at_period);
+    model.may_skip[0] = 1'b1;
+    model.may_skip[1] = 1'b1;
+    for (int c = 0; c < CLIENTS; c++) set_rate(c, rates[c]);
     for (int p = 0; p < 3; p++) begin
       flow_extra[2] += 1;
-      wait_shown_round(PERIOD_ROUNDS * (at_period + 1 + p) + 40);
+      wait_shown_round(PERIOD_ROUNDS * (at_period + p) + 40);
     end
+    wait_shown_round(PERIOD_ROUNDS * (at_period + 3));
+    $display("[%0d] clients 0 and 1 reached leads of %0d and %0d rounds, %0d and %0d words beyond the reach",
+             model.cycle, model.lead_max[0], model.lead_max[1], model.gaps[0], model.gaps[1]);
+    figure("reach_lead_rounds", model.lead_max[0] < model.lead_max[1] ? model.lead_max[0] : model.lead_max[1]);
+    if (model.lead_max[0] < REACH - 2 || model.lead_max[1] < REACH - 2)
+      bench_error($sformatf("reach not reached: leads up to %0d and %0d rounds", model.lead_max[0], model.lead_max[1]));
     wait_shown_round(PERIOD_ROUNDS * (at_period + 5));
 
-    $display("[%0d] client 1 beyond the reach", model.cycle);
+    $display("[%0d] client 1 beyond the rule and the reach", model.cycle);
     model.lossy[1] = 1'b1;
     flow_extra[1] += 40;
     wait_shown_round(PERIOD_ROUNDS * (at_period + 7));
@@ -757,11 +766,21 @@ module dorado_ofm_tb;
     if (model.gaps[1] == 0) bench_error("no word of client 1 was dropped beyond the reach");
   endtask
 
+  // Lead of client 4a+i in the aligned test, three rounds apart over the four values of i
+  function automatic int aligned_lead(int c);
+    return LEAD - 3 + c % 4;
+  endfunction
+
   task automatic test_aligned();
     int entries[SLOTS];
     int at_period;
-    int a;
-    int i;
+    int start_lead[CLIENTS];
+    int group_low[4];
+    int group_high[4];
+    int spread;
+    int restarted;
+    bit started[CLIENTS];
+    bit all_started;
     logic [31:0] pool_peak;
     logic [31:0] pool_drops;
     logic [31:0] drops;
@@ -770,54 +789,98 @@ module dorado_ofm_tb;
     reset_both();
     reg_expect(REG_ID, ID_VALUE, "ID");
     for (int c = 0; c < CLIENTS; c++) setup_client(c, 1'b1, 319, 319);
+
+    // Place each client so that at its lead its next word falls on bank 4a plus the read rotation
     for (int k = 0; k < 5; k++)
-      for (int c = 0; c < CLIENTS; c++) begin
-        a = c / 4;
-        i = c % 4;
-        entries[16 * k + ((4 * a - (2 * k + 1) * (LEAD + i)) % 16 + 16) % 16] = c;
-      end
+      for (int c = 0; c < CLIENTS; c++)
+        entries[16 * k + ((4 * (c / 4) - (2 * k + 1) * aligned_lead(c)) % 16 + 16) % 16] = c;
     write_calendar(1, entries);
     wait_list_built(1);
-    for (int c = 0; c < CLIENTS; c++) set_rate(c, 319);
     request_switch(at_period);
-    wait_shown_round(PERIOD_ROUNDS * at_period + 40);
-
-    $display("[%0d] leads lined up on banks 0, 4, 8 and 12", model.cycle);
-    for (int c = 0; c < CLIENTS; c++) set_lead(c, LEAD + c % 4);
-    wait_shown_round(model.shown_round() + LEAD + 4);
-    model.clear_leads();
     reg_write(REG_POOL_PEAK, 32'd0);
     pool_peak_written = 1'b1;
-    wait_shown_round(PERIOD_ROUNDS * (at_period + 4));
+
+    // Start each client as late as its lead is short of the target, at its full rate from then on.
+    // The nominal count equals the rate, so the leads hold through the two nominal periods.
+    $display("[%0d] clients start at leads %0d to %0d, lined up on banks 0, 4, 8 and 12",
+             model.cycle, aligned_lead(0), aligned_lead(3));
+    for (int c = 0; c < CLIENTS; c++) started[c] = 1'b0;
+    do begin
+      @(posedge clk);
+      all_started = 1'b1;
+      for (int c = 0; c < CLIENTS; c++) begin
+        if (!started[c] && model.read_round() >= PERIOD_ROUNDS * at_period - aligned_lead(c)) begin
+          set_rate(c, 319);
+          started[c] = 1'b1;
+        end
+        all_started &= started[c];
+      end
+    end while (!all_started);
+    wait_shown_round(PERIOD_ROUNDS * at_period + 4);
+    for (int c = 0; c < CLIENTS; c++) start_lead[c] = model.first_lead[c];
+    wait_shown_round(PERIOD_ROUNDS * (at_period + 2));
     reg_read(REG_POOL_PEAK, pool_peak);
     reg_read(REG_POOL_DROPS, pool_drops);
-    for (int c = 0; c < CLIENTS; c++)
-      $display("client %0d: leads %0d to %0d rounds", c, model.lead_min[c], model.lead_max[c]);
-    figure("pool_peak_words", int'(pool_peak[7:0]));
-    $display("pool depth %0d", POOL_DEPTH);
-    if (pool_drops != 0) bench_error($sformatf("the pool dropped %0d words within the rule", pool_drops));
 
-    $display("[%0d] traffic beyond the rule", model.cycle);
+    // Spread of the leads over the nominal periods
+    for (int i = 0; i < 4; i++) begin
+      group_low[i] = 1 << 30;
+      group_high[i] = -(1 << 30);
+    end
+    for (int c = 0; c < CLIENTS; c++) begin
+      $display("client %0d: first word at a lead of %0d, leads %0d to %0d rounds",
+               c, start_lead[c], model.lead_min[c], model.lead_max[c]);
+      if (start_lead[c] < group_low[c % 4]) group_low[c % 4] = start_lead[c];
+      if (start_lead[c] > group_high[c % 4]) group_high[c % 4] = start_lead[c];
+    end
+    spread = 0;
+    for (int i = 0; i < 4; i++)
+      for (int j = 0; j < 4; j++)
+        if (group_high[i] - group_low[j] > spread) spread = group_high[i] - group_low[j];
+    figure("lead_spread_rounds", spread);
+    figure("pool_peak_words", int'(pool_peak[7:0]));
+    $display("pool peak %0d of %0d entries, %0d pool drops", pool_peak[7:0], POOL_DEPTH, pool_drops);
+    for (int i = 0; i < 3; i++)
+      if (group_low[i + 1] - group_high[i] != 1)
+        bench_error($sformatf("leads of clients 4a+%0d (%0d to %0d) not one round below those of 4a+%0d (%0d to %0d)",
+                              i, group_low[i], group_high[i], i + 1, group_low[i + 1], group_high[i + 1]));
+    if (pool_drops != 0) bench_error($sformatf("the pool dropped %0d words within the rule", pool_drops));
+    if (int'(pool_peak[7:0]) > POOL_DEPTH)
+      bench_error($sformatf("POOL_PEAK %0d above the pool depth", pool_peak[7:0]));
+    if (pool_drops != 0 && int'(pool_peak[7:0]) != POOL_DEPTH)
+      bench_error($sformatf("POOL_PEAK %0d although %0d words found the pool full", pool_peak[7:0], pool_drops));
+
+    // The law takes over and the leads close up, still within the rule
+    wait_shown_round(PERIOD_ROUNDS * (at_period + 4));
+    reg_read(REG_POOL_DROPS, pool_drops);
+    if (pool_drops != 0) bench_error($sformatf("the pool dropped %0d words once the law took over", pool_drops));
+
+    // Pool drops hit every client whose word finds the pool full, so every client may restart from here
+    $display("[%0d] bursts beyond the rule on clients 3, 7, 11 and 15, on banks 0, 4, 8 and 12", model.cycle);
     drops_before = 0;
     for (int c = 0; c < CLIENTS; c++) begin
       reg_read(REG_DROPS + 12'(4 * c), drops);
       drops_before += int'(drops);
       model.lossy[c] = 1'b1;
       model.writer_known[c] = 1'b0;
-      set_rate(c, 319);
-      if (c < 4) flow_extra[c] = 200;
+      if (c % 4 == 3) flow_extra[c] = 200;
     end
-    wait_shown_round(PERIOD_ROUNDS * (at_period + 6));
+    wait_shown_round(PERIOD_ROUNDS * (at_period + 8));
     drops_after = 0;
     for (int c = 0; c < CLIENTS; c++) begin
       reg_read(REG_DROPS + 12'(4 * c), drops);
       drops_after += int'(drops);
     end
     reg_read(REG_POOL_DROPS, pool_drops);
-    $display("words dropped beyond the rule: %0d at the writer, %0d in the pool",
-             drops_after - drops_before, pool_drops);
-    if (drops_after == drops_before && pool_drops == 0)
-      bench_error("traffic beyond the rule dropped nothing");
+    restarted = 0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (model.fills[c] > 0 && !model.synced[c])
+        bench_error($sformatf("client %0d sent %0d fill blocks and never restarted", c, model.fills[c]));
+      restarted += model.restarts[c];
+    end
+    $display("words dropped beyond the rule: %0d at the writer, %0d in the pool, %0d client restarts",
+             drops_after - drops_before, pool_drops, restarted);
+    if (pool_drops == 0) bench_error("bursts beyond the rule found the pool never full");
     final_checks(1'b0);
   endtask
 
@@ -1154,7 +1217,6 @@ module dorado_ofm_tb;
       flow_num[c] = 0;
       flow_den[c] = 1;
       flow_acc[c] = 0;
-      flow_lead[c] = LEAD;
       flow_extra[c] = 0;
     end
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);

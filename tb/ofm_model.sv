@@ -133,13 +133,17 @@ package ofm_model_pkg;
     // Scoreboard counts
     int skipped[CLIENTS];
     int gaps[CLIENTS];
-    int stale[CLIENTS];
+    int restarts[CLIENTS];
+    int fill_period[CLIENTS];
     int fills[CLIENTS];
     int delivered[CLIENTS];
     int lead_min[CLIENTS];
     int lead_max[CLIENTS];
     bit allow_fill[CLIENTS];
+    // Set in a phase beyond the ingress rule: the client may skip words, send fill and restart
     bit lossy[CLIENTS];
+    // Set where words beyond the reach are expected: the client may skip words that DROPS counts
+    bit may_skip[CLIENTS];
     int first_lead[CLIENTS];
     int words_checked;
     int corrupt_at;
@@ -182,7 +186,8 @@ package ofm_model_pkg;
         data_count[c] = 0;
         skipped[c] = 0;
         gaps[c] = 0;
-        stale[c] = 0;
+        restarts[c] = 0;
+        fill_period[c] = -1;
         fills[c] = 0;
         delivered[c] = 0;
         lead_min[c] = 1 << 30;
@@ -190,6 +195,7 @@ package ofm_model_pkg;
         first_lead[c] = 0;
         allow_fill[c] = 0;
         lossy[c] = 0;
+        may_skip[c] = 0;
         writer_known[c] = 0;
         writer_period[c] = 0;
         writer_index[c] = 0;
@@ -323,19 +329,6 @@ package ofm_model_pkg;
       return 1;
     endfunction
 
-    function int client_lead(int c);
-      int round;
-      if (!next_word_round(c, round)) return -1;
-      return round - read_round();
-    endfunction
-
-    function void clear_leads();
-      for (int c = 0; c < CLIENTS; c++) begin
-        lead_min[c] = 1 << 30;
-        lead_max[c] = -(1 << 30);
-      end
-    endfunction
-
     // Ingress bookkeeping
     function void word_sent(int c);
       send_round[c][sent[c] % HISTORY] = read_round();
@@ -362,14 +355,9 @@ package ofm_model_pkg;
         if (words_checked == corrupt_at) expected[0] = ~expected[0];
         if (word == expected) begin
           seq = expect_seq[c];
-        end else if (lossy[c] && word_valid(word) && int'(word[63:56]) == c &&
+        end else if ((lossy[c] || may_skip[c]) && word_valid(word) && int'(word[63:56]) == c &&
                      seq > expect_seq[c] && seq < sent[c]) begin
           gaps[c] += seq - expect_seq[c];
-        end else if (lossy[c]) begin
-          // A word lost in the pool leaves its position with old bank data
-          stale[c]++;
-          expect_seq[c]++;
-          return;
         end else begin
           bench_error($sformatf("round %0d client %0d: word #%0d expected, got %s (%h)",
                                 round, c, expect_seq[c], block_text(data_block(word)), word));
@@ -386,7 +374,11 @@ package ofm_model_pkg;
                                 round, c, block_text(data_block(word)), word, expect_seq[c], sent[c] - 1));
           return;
         end
+        if (fill_period[c] >= n)
+          bench_error($sformatf("round %0d client %0d: word #%0d in period %0d, which already sent fill",
+                                round, c, seq, n));
         skipped[c] += seq - expect_seq[c];
+        if (fills[c] > 0) restarts[c]++;
         synced[c] = 1;
         first_lead[c] = round - send_round[c][seq % HISTORY];
         $display("[%0d] client %0d starts with word #%0d at round %0d, lead %0d, %0d words dropped before it",
@@ -472,10 +464,12 @@ package ofm_model_pkg;
           check_word(c, n, round, block[63:0]);
         end else if (block == fill_block()) begin
           fills[c]++;
+          fill_period[c] = n;
           synced[c] = 0;
           writer_known[c] = 0;
-          if (!allow_fill[c])
-            bench_error($sformatf("round %0d slot %0d: client %0d underflows (fill block)", round, s, c));
+          if (!allow_fill[c] && !lossy[c])
+            bench_error($sformatf("cycle %0d round %0d slot %0d: client %0d underflows (fill block)",
+                                  cycle, round, s, c));
         end else begin
           bench_error($sformatf("round %0d slot %0d: client %0d data position %0d carries %s",
                                 round, s, c, j, block_text(block)));
