@@ -28,9 +28,6 @@ module ofm_write_stage #(
   output reg  [8*16-1:0]   pool_drop_index
 );
 
-  // Entries are arranged in eight columns, each taking at most one word a cycle
-  localparam ROWS = POOL_DEPTH / 8;
-
   // Width of an entry index
   function integer index_width;
     input integer depth;
@@ -152,71 +149,81 @@ module ofm_write_stage #(
     end
   end
 
-  // Find the columns with a free entry and the lowest free row of each
-  reg [7:0]         column_open;
-  reg [8*ROWS-1:0]  column_free;
-  reg [8*ROWS-1:0]  free_row;
-  reg [3:0]         open_total;
-  integer column;
-  integer row;
+  // Gather the placed words into slots in lane order, with bank, row and data
+  reg [7:0]      slot_valid;
+  reg [8*76-1:0] slot_word;
+  reg            lane_match;
+  integer slot;
 
   always @(*) begin
-    open_total = 4'd0;
-    for (column = 0; column < 8; column = column + 1) begin
-      for (row = 0; row < ROWS; row = row + 1)
-        column_free[column*ROWS + row] = !entry_valid[column*ROWS + row];
-      free_row[column*ROWS +: ROWS] = column_free[column*ROWS +: ROWS] &
-                                      (~column_free[column*ROWS +: ROWS] + 1'b1);
-      column_open[column] = column_free[column*ROWS +: ROWS] != {ROWS{1'b0}};
-      open_total = open_total + {3'd0, column_open[column]};
+    slot_word = {8*76{1'b0}};
+    for (slot = 0; slot < 8; slot = slot + 1) begin
+      slot_valid[slot] = word_total > slot[3:0];
+      for (lane = slot; lane < 8; lane = lane + 1) begin
+        lane_match = place_valid[lane] && word_slot[lane*4 +: 4] == slot[3:0];
+        slot_word[slot*76 +: 76] = slot_word[slot*76 +: 76] |
+                                   ({76{lane_match}} & {place_bank[lane*4 +: 4], place_row[lane*8 +: 8],
+                                                        place_data[lane*64 +: 64]});
+      end
     end
   end
 
-  // Hand the words to the open columns in turn, starting at the rotation
-  reg  [2:0]    rotation;
-  reg  [8*4-1:0] column_order;
-  reg  [3:0]    order_count;
-  reg  [2:0]    scan_column;
-  integer step;
-
-  always @(*) begin
-    column_order = {8*4{1'b0}};
-    order_count = 4'd0;
-    for (step = 0; step < 8; step = step + 1) begin
-      scan_column = rotation + step[2:0];
-      column_order[scan_column*4 +: 4] = order_count;
-      order_count = order_count + {3'd0, column_open[scan_column]};
+  // Add two free counts kept as thermometer codes saturating at 8 (bit i set for a count above i)
+  function [7:0] count_sum;
+    input [7:0] low;
+    input [7:0] high;
+    integer total;
+    integer part;
+    begin
+      for (total = 0; total < 8; total = total + 1) begin
+        count_sum[total] = low[total] | high[total];
+        for (part = 1; part <= total; part = part + 1)
+          count_sum[total] = count_sum[total] | (low[part-1] & high[total-part]);
+      end
     end
-  end
+  endfunction
 
-  // Route one word to each taking column
-  reg [7:0]    column_take;
-  reg [8*4-1:0] column_bank;
-  reg [8*72-1:0] column_word;
-  reg          lane_match;
+  // Count the free entries up to each entry with a parallel prefix
+  // Entries that drain in this cycle still count as taken, so only entries free at the start of
+  // the cycle take words. This keeps read_mask and the drain off the insert path.
+  reg [(IW+1)*POOL_DEPTH*8-1:0] free_prefix;
+  integer level;
+  integer block;
 
   always @(*) begin
-    column_take = 8'd0;
-    column_bank = {8*4{1'b0}};
-    column_word = {8*72{1'b0}};
-    for (column = 0; column < 8; column = column + 1)
-      for (lane = 0; lane < 8; lane = lane + 1) begin
-        lane_match = column_open[column] && place_valid[lane] &&
-                     word_slot[lane*4 +: 4] == column_order[column*4 +: 4];
-        column_take[column] = column_take[column] | lane_match;
-        column_bank[column*4 +: 4] = column_bank[column*4 +: 4] | ({4{lane_match}} & place_bank[lane*4 +: 4]);
-        column_word[column*72 +: 72] = column_word[column*72 +: 72] |
-                                       ({72{lane_match}} & {place_row[lane*8 +: 8], place_data[lane*64 +: 64]});
+    for (entry = 0; entry < POOL_DEPTH; entry = entry + 1)
+      free_prefix[entry*8 +: 8] = {7'd0, !entry_valid[entry]};
+    for (level = 0; level < IW; level = level + 1)
+      for (entry = 0; entry < POOL_DEPTH; entry = entry + 1) begin
+        block = ((entry >> level) << level) - 1;
+        if ((entry >> level) % 2 == 1)
+          free_prefix[((level+1)*POOL_DEPTH + entry)*8 +: 8] =
+            count_sum(free_prefix[(level*POOL_DEPTH + block)*8 +: 8], free_prefix[(level*POOL_DEPTH + entry)*8 +: 8]);
+        else
+          free_prefix[((level+1)*POOL_DEPTH + entry)*8 +: 8] = free_prefix[(level*POOL_DEPTH + entry)*8 +: 8];
       end
   end
 
-  // Mark the entries that take a word
-  reg [POOL_DEPTH-1:0] entry_take;
+  wire [7:0] free_total = free_prefix[(IW*POOL_DEPTH + POOL_DEPTH-1)*8 +: 8];
+
+  // Give the k-th placed word to the k-th free entry
+  reg [7:0]               entry_rank;
+  reg [7:0]               rank_select;
+  reg [POOL_DEPTH-1:0]    entry_take;
+  reg [POOL_DEPTH*76-1:0] entry_input;
 
   always @(*) begin
-    for (column = 0; column < 8; column = column + 1)
-      for (row = 0; row < ROWS; row = row + 1)
-        entry_take[column*ROWS + row] = column_take[column] && free_row[column*ROWS + row];
+    entry_input = {POOL_DEPTH*76{1'b0}};
+    for (entry = 0; entry < POOL_DEPTH; entry = entry + 1) begin
+      if (entry == 0)
+        entry_rank = 8'd0;
+      else
+        entry_rank = free_prefix[(IW*POOL_DEPTH + entry-1)*8 +: 8];
+      rank_select = {entry_rank[6:0], 1'b1} & ~entry_rank;
+      entry_take[entry] = !entry_valid[entry] && (rank_select & slot_valid) != 8'd0;
+      for (slot = 0; slot < 8; slot = slot + 1)
+        entry_input[entry*76 +: 76] = entry_input[entry*76 +: 76] | ({76{rank_select[slot]}} & slot_word[slot*76 +: 76]);
+    end
   end
 
   // Insert and free the bank tags
@@ -226,59 +233,52 @@ module ofm_write_stage #(
     end else begin
       for (entry = 0; entry < POOL_DEPTH; entry = entry + 1)
         if (entry_take[entry])
-          entry_tag[entry*16 +: 16] <= 16'd1 << column_bank[(entry / ROWS)*4 +: 4];
+          entry_tag[entry*16 +: 16] <= 16'd1 << entry_input[entry*76 + 72 +: 4];
         else if (entry_leave[entry])
           entry_tag[entry*16 +: 16] <= 16'd0;
     end
   end
 
   // Load row and data through a clock gate per entry
-  genvar slot;
+  genvar position;
 
   generate
-    for (slot = 0; slot < POOL_DEPTH; slot = slot + 1) begin : g_entry
+    for (position = 0; position < POOL_DEPTH; position = position + 1) begin : g_entry
       wire       entry_clock;
       reg [71:0] word;
 
       ofm_clock_gate u_gate (
         .clk         (clk),
-        .enable      (entry_take[slot]),
+        .enable      (entry_take[position]),
         .test_enable (scan_mode),
         .gated_clk   (entry_clock)
       );
 
       always @(posedge entry_clock)
-        word <= column_word[(slot / ROWS)*72 +: 72];
+        word <= entry_input[position*76 +: 72];
 
-      assign entry_word[slot*72 +: 72] = word;
+      assign entry_word[position*72 +: 72] = word;
     end
   endgenerate
 
-  // Count the words taken and dropped, and turn the rotation past the taken ones
-  wire [3:0] taken_total = (word_total < open_total) ? word_total : open_total;
+  // Report the dropped lanes with their client and data index, the last words in lane order
+  reg [7:0] lane_dropped;
+  reg [3:0] dropped_total;
 
-  always @(posedge clk) begin
-    if (reset) begin
-      rotation <= 3'd0;
-      pool_drop_inc <= 4'd0;
-    end else begin
-      rotation <= rotation + taken_total[2:0];
-      pool_drop_inc <= word_total - taken_total;
+  always @(*) begin
+    dropped_total = 4'd0;
+    for (lane = 0; lane < 8; lane = lane + 1) begin
+      lane_dropped[lane] = place_valid[lane] && !free_total[word_slot[lane*4 +: 3]];
+      dropped_total = dropped_total + {3'd0, lane_dropped[lane]};
     end
   end
 
-  // Report the dropped lanes with their client and data index, the last words in lane order
-  reg [7:0] lane_dropped;
-
-  always @(*) begin
-    for (lane = 0; lane < 8; lane = lane + 1)
-      lane_dropped[lane] = place_valid[lane] && word_slot[lane*4 +: 4] >= open_total;
-  end
-
   always @(posedge clk) begin
     if (reset) begin
+      pool_drop_inc <= 4'd0;
       pool_drop_valid <= 8'd0;
     end else begin
+      pool_drop_inc <= dropped_total;
       pool_drop_valid <= lane_dropped;
     end
   end
