@@ -40,4 +40,21 @@ endef
 # Simulator
 SIMULATOR = poppy
 
+# Four-state simulation: $(call four_state_sim,file list,top,log,seed)
+# Registers start at X, which is the simulator's default.
+SIM_THREADS ?= 2
+define four_state_sim
+@$(SIMULATOR) sim --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+  -f $(1) --top $(2) --seed $(4) > $(3) 2>&1 \
+  || { tail -40 $(3); exit 1; }
+endef
+
+# Scan shift of a gate-level netlist: $(call scan_shift_sim,file list,chain table,log)
+# The cells' specify blocks are left out, so the netlist runs with zero delay.
+define scan_shift_sim
+@{ $(SIMULATOR) sim --timescale 1ns/1ps -nospecify --threads $(THREADS) --build-threads $(THREADS) \
+  -f $(1) --top scan_shift_tb +chains=$(2) 2>&1; echo $$? > $(3).status; } | tee $(3)
+@test "$$(cat $(3).status)" = 0
+endef
+
 TOOL_COMMANDS = $(SYNTH_TOOL) $(ROUTER) $(EQUIV_TOOL) $(SIMULATOR)
