@@ -59,6 +59,7 @@
       "+test=switch",
       "+test=reach",
       "+test=aligned",
+      "+test=pileup",
       "+test=stop",
       "+test=pace +seed=1",
       "+test=pace +seed=2",

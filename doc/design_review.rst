@@ -218,10 +218,12 @@ covers it.
        apart, have their next words on banks 0, 4, 8 and 12. 80 words reach
        these four banks within 10 to 13 cycles, each bank is free in at most
        half of those cycles, and up to 60 words wait.
-     - The law holds the leads within the specification's band, and
-       ``POOL_DEPTH`` is 64, above the 60 words of this case. ``POOL_PEAK``
-       keeps the highest occupancy.
-     - ``aligned``, which reports the measured peak against the depth
+     - The law holds the leads within the specification's band. A word
+       stays at least two cycles in the pool, so 72 words are held when the
+       last of the 80 arrives, and ``POOL_DEPTH`` is 80. A depth of 64 dropped
+       9 words in this case. ``POOL_PEAK`` keeps the highest occupancy.
+     - ``aligned``, which reports the measured peak (72) against the depth,
+       and ``pileup``, which fills the pool beyond the rule
    * - S4
      - The calendar switches at a GMP period boundary that the FlexE far end
        cannot follow.

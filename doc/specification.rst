@@ -21,7 +21,7 @@ Name           Value   Meaning
 ============== ======= =====================================================
 ``CLIENTS``    16      clients; 12 to 24 are accepted
 ``CW``         4       client field width (5 above 16 clients)
-``POOL_DEPTH`` 64      write stage entries (derived below)
+``POOL_DEPTH`` 80      write stage entries (derived below)
 ``FIFO_DEPTH`` 14      output FIFO entries (derived below)
 ``LEAD``       24      common lead target in rounds
 ``REACH``      50      furthest round ahead of the read round that may be written
@@ -286,9 +286,21 @@ pool stays nearly empty. Leads that differ within the band that the law holds
 bunch the writes of one round onto a few banks. The worst case found has
 16 clients of five slots at full rate whose leads differ by up to three rounds
 and whose next words all fall on four banks: 80 words reach banks 0, 4, 8 and
-12, 20 each, in 10 to 13 cycles, while each bank is free in at most half of
-those cycles. Up to 60 words then wait. ``POOL_DEPTH`` of 64 covers this case,
-and the testbench reports the measured peak against the depth.
+12, 20 each, in 10 cycles, while each bank is free in at most every other
+cycle.
+
+A word spends at least two cycles in the pool. It takes an entry in the cycle
+after it is placed, the bank's pick for it is registered in the next cycle, and
+the entry is free again only in the cycle after its write. Each of the four
+banks therefore writes at most four of its words before the last word
+arrives, and 64 words wait when the last eight are placed. The pool holds
+72 words at that point, and ``POOL_DEPTH`` of 80 leaves one cycle of placed
+words as margin. The ``aligned`` run measures 72.
+
+A word is dropped only in a cycle that starts with fewer free entries than
+placed words, so ``POOL_PEAK`` reads at least ``POOL_DEPTH`` - 7 once the pool
+has dropped a word. The ``pileup`` run lines 16 clients up on bank 0 with
+leads 15 rounds apart, beyond the rule, to fill the pool on purpose.
 
 Reset and clock domains
 -----------------------

@@ -3,7 +3,7 @@
 module dorado_ofm #(
   parameter CLIENTS    = 16,
   parameter CW         = (CLIENTS > 16) ? 5 : 4,
-  parameter POOL_DEPTH = 64,
+  parameter POOL_DEPTH = 80,
   parameter FIFO_DEPTH = 14
 ) (
   input  wire                 clk,

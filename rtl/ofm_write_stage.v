@@ -2,7 +2,7 @@
 
 module ofm_write_stage #(
   parameter CW         = 4,
-  parameter POOL_DEPTH = 64
+  parameter POOL_DEPTH = 80
 ) (
   input  wire              clk,
   input  wire              reset,

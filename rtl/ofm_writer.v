@@ -582,6 +582,27 @@ module ofm_writer #(
     end
   end
 
+  // Three quotient bits in one step
+  // The value is compared with all seven multiples of the divisor at once, and the largest
+  // multiple that fits is subtracted, in place of three ripple subtractions in series.
+  function [15:0] divide_three;
+    input [12:0]     value;
+    input [7*13-1:0] multiple;
+    reg   [2:0]      quotient;
+    reg   [12:0]     rest;
+    integer          factor;
+    begin
+      quotient = 3'd0;
+      rest = value;
+      for (factor = 1; factor <= 7; factor = factor + 1)
+        if (value >= multiple[(factor-1)*13 +: 13]) begin
+          quotient = factor[2:0];
+          rest = value - multiple[(factor-1)*13 +: 13];
+        end
+      divide_three = {quotient, rest};
+    end
+  endfunction
+
   // Divide the position by the slot count, upper quotient bits
   reg [8*13-1:0] w3_remainder;
   reg [8*3-1:0]  w3_quotient;
@@ -602,11 +623,23 @@ module ofm_writer #(
     end
   end
 
+  // Form three, five and seven slot counts for the next step, off its path
+  reg [8*30-1:0] w3_odd_multiples;
+
+  always @(*) begin
+    for (lane = 0; lane < 8; lane = lane + 1) begin
+      w3_odd_multiples[lane*30 +: 10] = {3'd0, w3_slots[lane*7 +: 7]} * 10'd3;
+      w3_odd_multiples[lane*30 + 10 +: 10] = {3'd0, w3_slots[lane*7 +: 7]} * 10'd5;
+      w3_odd_multiples[lane*30 + 20 +: 10] = {3'd0, w3_slots[lane*7 +: 7]} * 10'd7;
+    end
+  end
+
   // Stage W4 registers
   reg  [7:0]      w4_valid;
   reg  [8*10-1:0] w4_remainder;
   reg  [8*3-1:0]  w4_quotient;
   reg  [8*7-1:0]  w4_slots;
+  reg  [8*30-1:0] w4_odd_multiples;
   reg  [8*2-1:0]  w4_period;
   reg  [7:0]      w4_calendar;
   reg  [8*7-1:0]  w4_base;
@@ -627,6 +660,7 @@ module ofm_writer #(
       w4_remainder[lane*10 +: 10] <= w3_remainder[lane*13 +: 10];
     w4_quotient <= w3_quotient;
     w4_slots <= w3_slots;
+    w4_odd_multiples <= w3_odd_multiples;
     w4_period <= w3_word_period;
     w4_calendar <= w3_calendar;
     w4_base <= w3_base;
@@ -636,21 +670,23 @@ module ofm_writer #(
   end
 
   // Divide on, lower quotient bits and the rank
-  reg [8*7-1:0] w4_rank;
-  reg [8*3-1:0] w4_quotient_low;
-  reg [9:0]     partial_remainder;
-  reg [9:0]     partial_divisor;
+  reg [8*7-1:0]  w4_rank;
+  reg [8*3-1:0]  w4_quotient_low;
+  reg [7*13-1:0] lane_multiples;
+  reg [15:0]     divided_low;
 
   always @(*) begin
     for (lane = 0; lane < 8; lane = lane + 1) begin
-      partial_remainder = w4_remainder[lane*10 +: 10];
-      for (bit_index = 2; bit_index >= 0; bit_index = bit_index - 1) begin
-        partial_divisor = {3'd0, w4_slots[lane*7 +: 7]} << bit_index;
-        w4_quotient_low[lane*3 + bit_index] = partial_remainder >= partial_divisor;
-        if (partial_remainder >= partial_divisor)
-          partial_remainder = partial_remainder - partial_divisor;
-      end
-      w4_rank[lane*7 +: 7] = partial_remainder[6:0];
+      lane_multiples = {3'd0, w4_odd_multiples[lane*30 + 20 +: 10],
+                        2'd0, w4_odd_multiples[lane*30 +: 10], 1'b0,
+                        3'd0, w4_odd_multiples[lane*30 + 10 +: 10],
+                        4'd0, w4_slots[lane*7 +: 7], 2'd0,
+                        3'd0, w4_odd_multiples[lane*30 +: 10],
+                        5'd0, w4_slots[lane*7 +: 7], 1'b0,
+                        6'd0, w4_slots[lane*7 +: 7]};
+      divided_low = divide_three({3'd0, w4_remainder[lane*10 +: 10]}, lane_multiples);
+      w4_quotient_low[lane*3 +: 3] = divided_low[15:13];
+      w4_rank[lane*7 +: 7] = divided_low[6:0];
     end
   end
 

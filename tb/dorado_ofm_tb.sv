@@ -546,7 +546,9 @@ module dorado_ofm_tb;
       bench_error($sformatf("%0d fill blocks beyond the rule with no word dropped by the pool", lossy_fills));
     if (exact && !any_lossy && pool_drops != 0)
       bench_error($sformatf("POOL_DROPS is %0d", pool_drops));
-    if (pool_drops != 0 && !pool_peak_written && int'(pool_peak[7:0]) != POOL_DEPTH)
+    // A word is dropped only in a cycle that starts with fewer free entries than the up to eight
+    // placed words, so the peak then reads at least POOL_DEPTH - 7
+    if (pool_drops != 0 && !pool_peak_written && int'(pool_peak[7:0]) < POOL_DEPTH - 7)
       bench_error($sformatf("POOL_PEAK is %0d after %0d words found the pool full", pool_peak[7:0], pool_drops));
     if (!irq_cleared) begin
       if (irq_status[0] !== (drop_total != 0))
@@ -766,12 +768,22 @@ module dorado_ofm_tb;
     if (model.gaps[1] == 0) bench_error("no word of client 1 was dropped beyond the reach");
   endtask
 
-  // Lead of client 4a+i in the aligned test, three rounds apart over the four values of i
-  function automatic int aligned_lead(int c);
-    return LEAD - 3 + c % 4;
+  // Lead of client 4a+i in the aligned test, three rounds apart over the four values of i.
+  // In the pile-up, client c starts c rounds above the lowest lead, 15 rounds apart in all.
+  function automatic int aligned_lead(int c, bit pileup);
+    return pileup ? LEAD - 8 + c : LEAD - 3 + c % 4;
   endfunction
 
-  task automatic test_aligned();
+  // Bank on which the next word of client c falls at its lead: 4a in the aligned test,
+  // bank 0 for every client in the pile-up
+  function automatic int aligned_bank(int c, bit pileup);
+    return pileup ? 0 : 4 * (c / 4);
+  endfunction
+
+  // Within the rule (pileup 0): 16 clients lined up on four banks with leads three rounds apart.
+  // Beyond the rule (pileup 1): 16 clients lined up on one bank with leads 15 rounds apart, so
+  // that 80 words meet on bank 0 and the pool must fill, drop words and restart their clients.
+  task automatic test_aligned(bit pileup);
     int entries[SLOTS];
     int at_period;
     int start_lead[CLIENTS];
@@ -790,10 +802,10 @@ module dorado_ofm_tb;
     reg_expect(REG_ID, ID_VALUE, "ID");
     for (int c = 0; c < CLIENTS; c++) setup_client(c, 1'b1, 319, 319);
 
-    // Place each client so that at its lead its next word falls on bank 4a plus the read rotation
+    // Place each client so that at its lead its next word falls on its bank plus the read rotation
     for (int k = 0; k < 5; k++)
       for (int c = 0; c < CLIENTS; c++)
-        entries[16 * k + ((4 * (c / 4) - (2 * k + 1) * aligned_lead(c)) % 16 + 16) % 16] = c;
+        entries[16 * k + ((aligned_bank(c, pileup) - (2 * k + 1) * aligned_lead(c, pileup)) % 16 + 16) % 16] = c;
     write_calendar(1, entries);
     wait_list_built(1);
     request_switch(at_period);
@@ -802,14 +814,23 @@ module dorado_ofm_tb;
 
     // Start each client as late as its lead is short of the target, at its full rate from then on.
     // The nominal count equals the rate, so the leads hold through the two nominal periods.
-    $display("[%0d] clients start at leads %0d to %0d, lined up on banks 0, 4, 8 and 12",
-             model.cycle, aligned_lead(0), aligned_lead(3));
+    if (pileup) begin
+      $display("[%0d] clients start at leads %0d to %0d, lined up on bank 0, beyond the rule",
+               model.cycle, aligned_lead(0, pileup), aligned_lead(CLIENTS - 1, pileup));
+      for (int c = 0; c < CLIENTS; c++) begin
+        model.lossy[c] = 1'b1;
+        model.writer_known[c] = 1'b0;
+      end
+    end else begin
+      $display("[%0d] clients start at leads %0d to %0d, lined up on banks 0, 4, 8 and 12",
+               model.cycle, aligned_lead(0, pileup), aligned_lead(3, pileup));
+    end
     for (int c = 0; c < CLIENTS; c++) started[c] = 1'b0;
     do begin
       @(posedge clk);
       all_started = 1'b1;
       for (int c = 0; c < CLIENTS; c++) begin
-        if (!started[c] && model.read_round() >= PERIOD_ROUNDS * at_period - aligned_lead(c)) begin
+        if (!started[c] && model.read_round() >= PERIOD_ROUNDS * at_period - aligned_lead(c, pileup)) begin
           set_rate(c, 319);
           started[c] = 1'b1;
         end
@@ -821,6 +842,27 @@ module dorado_ofm_tb;
     wait_shown_round(PERIOD_ROUNDS * (at_period + 2));
     reg_read(REG_POOL_PEAK, pool_peak);
     reg_read(REG_POOL_DROPS, pool_drops);
+
+    // Beyond the rule: the pool fills, drops words and stops their clients, which send fill
+    // blocks for the positions from the dropped word on and then restart
+    if (pileup) begin
+      figure("pileup_pool_peak_words", int'(pool_peak[7:0]));
+      $display("pile-up: pool peak %0d of %0d entries, %0d pool drops", pool_peak[7:0], POOL_DEPTH, pool_drops);
+      if (pool_drops == 0) bench_error("80 words lined up on one bank found the pool never full");
+      if (int'(pool_peak[7:0]) < POOL_DEPTH - 7)
+        bench_error($sformatf("POOL_PEAK %0d although %0d words found the pool full", pool_peak[7:0], pool_drops));
+      wait_shown_round(PERIOD_ROUNDS * (at_period + 6));
+      restarted = 0;
+      for (int c = 0; c < CLIENTS; c++) begin
+        if (model.fills[c] > 0 && !model.synced[c])
+          bench_error($sformatf("client %0d sent %0d fill blocks and never restarted", c, model.fills[c]));
+        restarted += model.restarts[c];
+      end
+      $display("pile-up: %0d client restarts", restarted);
+      if (restarted == 0) bench_error("no client restarted after the pool dropped its words");
+      final_checks(1'b0);
+      return;
+    end
 
     // Spread of the leads over the nominal periods
     for (int i = 0; i < 4; i++) begin
@@ -847,7 +889,7 @@ module dorado_ofm_tb;
     if (pool_drops != 0) bench_error($sformatf("the pool dropped %0d words within the rule", pool_drops));
     if (int'(pool_peak[7:0]) > POOL_DEPTH)
       bench_error($sformatf("POOL_PEAK %0d above the pool depth", pool_peak[7:0]));
-    if (pool_drops != 0 && int'(pool_peak[7:0]) != POOL_DEPTH)
+    if (pool_drops != 0 && int'(pool_peak[7:0]) < POOL_DEPTH - 7)
       bench_error($sformatf("POOL_PEAK %0d although %0d words found the pool full", pool_peak[7:0], pool_drops));
 
     // The law takes over and the leads close up, still within the rule
@@ -880,7 +922,7 @@ module dorado_ofm_tb;
     end
     $display("words dropped beyond the rule: %0d at the writer, %0d in the pool, %0d client restarts",
              drops_after - drops_before, pool_drops, restarted);
-    if (pool_drops == 0) bench_error("bursts beyond the rule found the pool never full");
+    if (drops_after == drops_before) bench_error("bursts beyond the rule and the reach dropped no word");
     final_checks(1'b0);
   endtask
 
@@ -1226,7 +1268,8 @@ module dorado_ofm_tb;
       "peak":       test_throughput(1'b1);
       "switch":     test_switch();
       "reach":      test_reach();
-      "aligned":    test_aligned();
+      "aligned":    test_aligned(1'b0);
+      "pileup":     test_aligned(1'b1);
       "stop":       test_stop();
       "pace":       test_pace();
       "reset_core": test_reset_core();

@@ -11,7 +11,7 @@ package ofm_model_pkg;
   localparam int GROUPS        = 10;
   localparam int PERIOD_ROUNDS = 64;
   localparam int FIFO_DEPTH    = 14;
-  localparam int POOL_DEPTH    = 64;
+  localparam int POOL_DEPTH    = 80;
   localparam int LEAD          = 24;
   localparam int REACH         = 50;
   localparam int LEAD_MIN      = 4;

@@ -48,12 +48,12 @@ Closed in this state:
   with scan chains stitched by location, equivalence of the placed netlist with
   the RTL, and the early sign-off of the placed design.
 
-Open (each with its figure in `signoff/pending`, `tb/pending` and `runs/`):
+Open (each with its figure in `signoff/pending` and `runs/`):
 
 - The design is 2.8 times the planned cell count; the writer, the GMP engine's
   tables and the write pool are the cause (runs/first-synthesis.rst).
 - The `aligned` bench run sends fill blocks under traffic within the ingress
-  rule (tb/pending).
+  rule (signoff/pending).
 - Placed setup slack misses by 3.6 ps in the writer's division.
 - The store holds 51 rounds per client (255 words at five slots), short of 256
   words per client.
