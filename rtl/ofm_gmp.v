@@ -791,9 +791,17 @@ module ofm_gmp #(
       build_set  <= decide_period[0];
       build_cal  <= decide_cal;
       build_step <= 5'd0;
-      table_ready[decide_period[0]] <= 1'b0;
-      table_period[decide_period[0]*10 +: 10] <= decide_period;
-      table_count[decide_period[0]*CLIENTS*13 +: CLIENTS*13] <= decide_count;
+      // Select the set by a branch rather than a variable part-select, which
+      // some simulators misread once the RTL is flattened to a netlist
+      if (decide_period[0]) begin
+        table_ready[1] <= 1'b0;
+        table_period[19:10] <= decide_period;
+        table_count[CLIENTS*13 +: CLIENTS*13] <= decide_count;
+      end else begin
+        table_ready[0] <= 1'b0;
+        table_period[9:0] <= decide_period;
+        table_count[0 +: CLIENTS*13] <= decide_count;
+      end
     end else if (building) begin
       build_step <= build_step + 5'd1;
       if (build_step == BUILD_LAST) begin
