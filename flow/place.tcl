@@ -7,14 +7,17 @@ source flow/timing.tcl
 
 # Layers and density
 set_routing_layers -signal M2-M7 -clock M4-M7
-set density 0.65
+# The first global route overflowed in the west third, where the writer's
+# search logic packed to the 0.65 target, so the target sits closer to the
+# 50% that the cells fill on average.
+set density 0.58
 
 # Place once to stitch the chains by location
 global_placement -density $density
 source flow/stitch.tcl
 
-# Place for timing
-global_placement -timing_driven -incremental -density $density
+# Place for timing and routability
+global_placement -timing_driven -routability_driven -incremental -density $density
 
 # Repair and legalize
 # Repair draws on LVT alone, so that the SLVT share stays at most at the one
