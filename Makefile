@@ -18,7 +18,7 @@ include tools/tools.mk
 # A stage that fails leaves no output behind
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place bench early check equivalence picture tools ci clean FORCE
+.PHONY: all synth floorplan place cts groute route finish bench early check equivalence picture tools ci clean FORCE
 all: place
 
 # Stamps
@@ -37,6 +37,10 @@ $(eval $(call stamp,floorplan,$(FLOW_DIR)/1_setup.odb $(LAYOUT_COMMON) flow/floo
 $(eval $(call stamp,power,$(FLOW_DIR)/2_floorplan.odb $(LAYOUT_COMMON) flow/power.tcl))
 $(eval $(call stamp,scan,$(FLOW_DIR)/3_power.odb $(LAYOUT_COMMON) flow/scan.tcl))
 $(eval $(call stamp,place,$(FLOW_DIR)/4_scan.odb $(LAYOUT_COMMON) flow/place.tcl flow/stitch.tcl flow/report.tcl))
+$(eval $(call stamp,cts,$(FLOW_DIR)/5_place.def $(LAYOUT_COMMON) flow/cts.tcl flow/report.tcl))
+$(eval $(call stamp,groute,$(FLOW_DIR)/6_cts.def $(LAYOUT_COMMON) flow/groute.tcl flow/report.tcl))
+$(eval $(call stamp,route,$(FLOW_DIR)/7_groute.def $(LAYOUT_COMMON) flow/route.tcl))
+$(eval $(call stamp,finish,$(FLOW_DIR)/8_route.def $(LAYOUT_COMMON) flow/finish.tcl flow/report.tcl))
 $(eval $(call stamp,equivalence,$(FLOW_DIR)/5_place.v $(RTL_FILES) tools/equivalence.sh tools/drop_port.py))
 
 # Synthesis
@@ -71,6 +75,46 @@ $(FLOW_DIR)/5_place.def $(FLOW_DIR)/5_place.v: $(STAMP_DIR)/place.hash
 	$(call layout_stage,place)
 	@grep -E '^(Stitch|Report|worst slack|tns)' $(FLOW_DIR)/place.log
 
+# Clock tree and global route
+cts: $(FLOW_DIR)/6_cts.def
+groute: $(FLOW_DIR)/7_groute.def
+
+$(FLOW_DIR)/6_cts.def: $(STAMP_DIR)/cts.hash
+	@echo "Layout: clock tree"
+	$(call layout_stage,cts)
+	@grep -E '^(Clock tree|Report|worst slack|tns)' $(FLOW_DIR)/cts.log
+
+$(FLOW_DIR)/7_groute.def: $(STAMP_DIR)/groute.hash
+	@echo "Layout: global route"
+	$(call layout_stage,groute)
+	@grep -E '^(Report|worst slack|tns)' $(FLOW_DIR)/groute.log
+
+# Detailed route and finish
+route: $(FLOW_DIR)/8_route.def
+finish: $(FLOW_DIR)/9_final.def
+
+$(FLOW_DIR)/8_route.def: $(STAMP_DIR)/route.hash
+	@echo "Layout: detailed route on $(THREADS) threads"
+	$(call layout_stage,route)
+	@grep -E 'violations|Total wire length' $(FLOW_DIR)/route.log | tail -3
+
+$(FLOW_DIR)/9_final.def $(FLOW_DIR)/9_final.v: $(STAMP_DIR)/finish.hash
+	@echo "Layout: finish"
+	$(call layout_stage,finish)
+	@grep -E '^(Report|worst slack|tns)' $(FLOW_DIR)/finish.log
+
+# GDS of the final layout
+# The banks have no layout in the kit and stay as their LEF abstracts.
+.PHONY: gds
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_LEF = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
+GDS_LIBRARIES = $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+gds: $(FLOW_DIR)/9_final.gds
+$(FLOW_DIR)/9_final.gds: $(FLOW_DIR)/9_final.def scripts/def_to_gds.py
+	$(GDS_PYTHON) scripts/def_to_gds.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(GDS_LEF) --gds $(GDS_LIBRARIES) --abstract fakeram_256x64 --top dorado_ofm --output $@
+
 # Equivalence of the placed netlist with the RTL
 equivalence: $(EQUIV_DIR)/pass
 $(EQUIV_DIR)/pass: $(STAMP_DIR)/equivalence.hash $(SYNTH_NETLIST)
@@ -81,6 +125,35 @@ $(EQUIV_DIR)/pass: $(STAMP_DIR)/equivalence.hash $(SYNTH_NETLIST)
 # Testbench in Verilator
 bench:
 	python3 scripts/run_bench.py --build $(FLOW_DIR)/bench --threads $(THREADS)
+
+# Reset states in four-state simulation
+# Set RESET_STATES_RTL to run the check on another copy of the RTL.
+.PHONY: reset-states
+RESET_STATES_DIR = $(FLOW_DIR)/reset_states
+RESET_STATES_RTL ?= $(RTL_FILES)
+RESET_STATES_SEED ?= 1
+reset-states:
+	@mkdir -p $(RESET_STATES_DIR)
+	@printf '%s\n' $(RESET_STATES_RTL) $(wildcard tb/models/*.v) tb/reset_states_tb.sv > $(RESET_STATES_DIR)/files.f
+	@echo "Reset states: $(words $(RESET_STATES_RTL)) RTL files, seed $(RESET_STATES_SEED)"
+	$(call four_state_sim,$(RESET_STATES_DIR)/files.f,reset_states_tb,$(RESET_STATES_DIR)/reset_states.log,$(RESET_STATES_SEED))
+	@grep -E '^[0-9.]+ ns, |^RESET STATES' $(RESET_STATES_DIR)/reset_states.log
+	@grep -q '^RESET STATES PASS$$' $(RESET_STATES_DIR)/reset_states.log \
+	  || { echo "Reset states: no pass line in the log"; exit 1; }
+
+# Scan shift of the placed netlist
+# Set SCAN_SHIFT_NETLIST to shift another copy of the netlist.
+.PHONY: scan-shift
+SCAN_SHIFT_DIR = $(FLOW_DIR)/scan_shift
+SCAN_SHIFT_NETLIST ?= $(FLOW_DIR)/5_place.v
+scan-shift: $(SCAN_SHIFT_NETLIST)
+	@mkdir -p $(SCAN_SHIFT_DIR)
+	@python3 scripts/scan_shift_setup.py --netlist $(SCAN_SHIFT_NETLIST) --stitch-report $(FLOW_DIR)/place.log \
+	  --platform $(PLATFORM_DIR) --models $(wildcard tb/models/*.v) --out $(SCAN_SHIFT_DIR)
+	@printf '%s\n' $(SCAN_SHIFT_NETLIST) $(SCAN_SHIFT_DIR)/cells.v $(wildcard tb/models/*.v) tb/scan_shift_tb.sv > $(SCAN_SHIFT_DIR)/files.f
+	$(call scan_shift_sim,$(SCAN_SHIFT_DIR)/files.f,$(SCAN_SHIFT_DIR)/chains.txt,$(SCAN_SHIFT_DIR)/scan_shift.log)
+	@grep -q '^SCAN SHIFT PASS$$' $(SCAN_SHIFT_DIR)/scan_shift.log \
+	  || { echo "Scan shift: no pass line in the log"; exit 1; }
 
 # Constraints and taps of the placed design
 early: $(FLOW_DIR)/5_place.def
@@ -113,8 +186,10 @@ tools:
 	@echo "Tools: all installed"
 
 ci: tools
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	$(MAKE) reset-states
 	$(MAKE) place
+	$(MAKE) scan-shift
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check
