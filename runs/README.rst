@@ -13,8 +13,13 @@ Run                       Stage reached WNS (ps)   TNS (ps)  Hold   Overflow DRC
 synthesis, CLIENTS 16     synthesis     --         --        --     --       --    51,514        first-synthesis.rst
 synthesis, CLIENTS 12     synthesis     --         --        --     --       --    46,238        first-synthesis.rst
 first placement           placement     -3.6       -4.1      --     --       --    46,659        first-placement.rst
+pool 80, W4 in one step   placement     -28.9      -2,478    --     --       --    54,442        first-clock-tree.rst
+W4 multiples registered   placement     -11.4      -27.6     --     --       --    54,525        first-clock-tree.rst
+density 0.65              global route  +14.1      0         +10.0  13,724   --    58,570        first-clock-tree.rst
+density 0.58              global route  -15.5      -15.6     +10.0  8,530    --    58,811        first-clock-tree.rst
 ========================= ============= ========== ========= ====== ======== ===== ============= ======================
 
 The synthesis area includes the 16 banks (11,236 um2); the placement area is
-standard cells alone. Hold, global-route overflow and DRC come with the clock
-tree and routing, which have not run yet.
+standard cells alone. Hold is at the fast corner, from the clock tree on.
+Overflow counts gcell edges over capacity after global routing. DRC comes
+with detailed routing, which has not run yet.
