@@ -7,21 +7,21 @@ justifies each client into its FlexE calendar slots by GMP, and hands eight
 66-bit blocks to the FlexE shim. It is one flat ASAP7 block, `dorado_ofm`, at
 1.0 GHz, with an APB register file on its own clock.
 
-![Placed design](doc/images/placed.png)
+![Placed design with its clock tree](doc/images/clock_tree.png)
 
-The placed design: banks in two rows of MY/R0 pairs along the north and south
-edges, the sensor keep-out 40% in from the west edge, ingress pins west,
-FlexE output east, APB, scan, clocks and resets south.
+The placed design with its clock tree: banks in two rows of MY/R0 pairs along
+the north and south edges, the sensor keep-out 40% in from the west edge,
+ingress pins west, FlexE output east, APB, scan, clocks and resets south.
 
-**Status: not signed off.** The design has been taken through placement only.
-Clock tree, routing, GDS and the full sign-off have not run.
+**Status: not signed off.** The design has been taken through the clock tree
+and global routing. Global routing still overflows, so detailed routing, GDS
+and the full sign-off have not run.
 
 ## Targets and results
 
-Bench figures come from the eleven runs on the RTL of commit 9eff3fa. Synthesis
-and placement figures come from the first placement run (runs/first-placement.rst),
-made on the RTL before commit 06288bb; the write pool has changed since and the
-flow has not been run again on it.
+Bench and mutant figures come from the twelve runs on the RTL of commit
+2b6a7f6. Synthesis, placement, clock tree and global-route figures come from
+the flow of commit 1cb3025 on that RTL (runs/first-clock-tree.rst).
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -29,37 +29,46 @@ flow has not been run again on it.
 | Throughput, `tx_ready` high | 8000 blocks/kcycle | 8000 (`peak`) | met |
 | Grant to encoder input, every bank | at most 9, spread 0 | 9 in every run, every block timed | met |
 | No word lost, calendar switch in traffic | no loss | no loss (`switch`) | met |
-| Write pool within the ingress rule | no drop | fill blocks in `aligned` | open |
-| Setup slack, slow corner, placed | not negative | -3.6 ps, 2 endpoints | open |
-| Cells | 100,000 planned, 150,000 allowed | 278,290 synthesized | open |
-| SLVT share | at most 32% | 6.7% placed, 19.1% synthesized | met |
-| Utilization at the floorplan, aspect | 52%, 1.4:1 | 51.7%, 393.12 x 280.80 um | met |
+| Write pool within the ingress rule | no drop | peak 72 of 80, no drop (`aligned`) | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 20 of 30, 15 of 20 | open |
+| Setup slack, slow corner, placed | at most 50 ps short | -17.8 ps, 122 endpoints | met |
+| Setup and hold after the clock tree | not negative | +16.2 ps, hold +10.0 ps | met |
+| Global-route overflow | none | 8,530 gcell edges | open |
+| Cells | 100,000, at most 150,000 | 323,387 synthesized | open |
+| SLVT share | at most 32% | 3.4% placed, 19.5% synthesized | met |
+| Utilization at the floorplan, aspect | 52%, 1.4:1 | 52.3%, 411.264 x 293.760 um | met |
 | Keep-out, pins by edge, bank rows, 16 chains | floorplan rules | floorplan check passes | met |
-| Clock tree, routing, hold, IR drop, DRC, LVS | sign-off | not run | open |
+| Control outputs after reset | never unknown | none unknown (`make reset-states`) | met |
+| Scan chains flush in shift | every bit at every output | 16 chains pass (`make scan-shift`) | met |
+| Routing, IR drop, DRC, LVS, full sign-off | sign-off | not run | open |
 
 ## Closed and open
 
 Closed in this state:
 
-- Full-size RTL of every unit, with the top-level testbench and its
-  reference model (doc/specification.rst gives the behaviour, doc/interface.rst
-  the ports and registers).
-- Constraints for the `func` and `shift` modes, the flow through placement
-  with scan chains stitched by location, equivalence of the placed netlist with
-  the RTL, and the early sign-off of the placed design.
+- Full-size RTL of every unit, with the top-level testbench and its reference
+  model (doc/specification.rst gives the behaviour, doc/interface.rst the
+  ports and registers); all twelve runs pass, among them a pool pile-up beyond
+  the ingress rule.
+- Constraints for the `func` and `shift` modes, the flow through global
+  routing with scan chains stitched by location, equivalence of the placed
+  netlist with the RTL, the early sign-off of the placed design, and the own
+  checks of reset states, scan shift and the floorplan.
 
 Open (each with its figure in `signoff/pending` and `runs/`):
 
-- The design is 2.8 times the planned cell count; the writer, the GMP engine's
-  tables and the write pool are the cause (runs/first-synthesis.rst).
-- The `aligned` bench run sends fill blocks under traffic within the ingress
-  rule (signoff/pending).
-- Placed setup slack misses by 3.6 ps in the writer's division.
+- The design is 3.2 times the planned cell count; the write stage's drain,
+  the writer's search and the GMP engine's tables are the cause (the
+  specification's Size section). The full sign-off cannot fit in the build
+  machine's memory at this size.
+- Global routing overflows over the write stage's drain multiplexers and the
+  writer, so detailed routing has not started.
+- Ten mutants of the whole draw survive.
 - The store holds 51 rounds per client (255 words at five slots), short of 256
   words per client.
 - The calendar switch is not aligned to the FlexE overhead frame.
-- Clock tree, routing, GDS, full sign-off, mutants and coverage have not run,
-  and `make ci` takes about 45 minutes, above the 20 aimed at.
+- Coverage has not been measured in CI, and `make ci` takes about an hour,
+  above the 20 minutes aimed at.
 
 ## Building
 
@@ -70,12 +79,16 @@ versions and which step each runs are listed in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of the lock, design and bench, the flow through placement, equivalence, early sign-off and the floorplan check |
+| `make ci` | the test command: sign-off of the lock, design, bench and mutants, the reset-state check, the flow through placement, the scan shift, equivalence, early sign-off and the floorplan check |
 | `make synth` | synthesis to `build/synth/dorado_ofm.v` |
 | `make place` | floorplan, power grid, scan, placement, one database per stage in `build/flow/` |
+| `make cts`, `make groute` | clock tree, global route |
+| `make route`, `make finish`, `make gds` | detailed route, fill and extraction, GDS |
 | `make equivalence` | placed netlist against the RTL |
 | `make early` | `signoff run signoff/dorado_ofm.toml --early` on the placed DEF |
 | `make check` | floorplan and scan targets of the placed design |
+| `make reset-states` | four-state simulation: no control output unknown after each reset |
+| `make scan-shift` | flushes every scan chain of the placed netlist in shift mode |
 | `make bench` | the testbench runs in Verilator |
 | `make picture` | PNG of the placed design |
 
