@@ -898,7 +898,7 @@ module ofm_gmp #(
 
       ofm_clock_gate u_writer_gate (
         .clk         (clk),
-        .enable      (reset || (build_second && build_set == set)),
+        .enable      (build_second && build_set == set),
         .test_enable (scan_mode),
         .gated_clk   (writer_clk)
       );
@@ -914,15 +914,14 @@ module ofm_gmp #(
           else
             read_entries[c*8*RW +: 8*RW] <= {build_read_entry[c*RW +: RW], read_entries[c*8*RW + RW +: 7*RW]};
 
+      // Leave the writer's tables without reset
+      // The writer takes no word of a period whose data count is 0, and every count other than 0
+      // comes with a build, so the tables are never used before they are written.
       always @(posedge writer_clk)
-        for (c = 0; c < CLIENTS; c = c + 1)
-          if (reset) begin
-            u_entries[c*8*13 +: 8*13] <= {8*13{1'b0}};
-            q_entries[c*8*7 +: 8*7] <= {8*7{1'b0}};
-          end else begin
-            u_entries[c*8*13 +: 8*13] <= {build_u_entry[c*13 +: 13], u_entries[c*8*13 + 13 +: 7*13]};
-            q_entries[c*8*7 +: 8*7] <= {build_q_entry[c*7 +: 7], q_entries[c*8*7 + 7 +: 7*7]};
-          end
+        for (c = 0; c < CLIENTS; c = c + 1) begin
+          u_entries[c*8*13 +: 8*13] <= {build_u_entry[c*13 +: 13], u_entries[c*8*13 + 13 +: 7*13]};
+          q_entries[c*8*7 +: 8*7] <= {build_q_entry[c*7 +: 7], q_entries[c*8*7 + 7 +: 7*7]};
+        end
 
       assign read_table[set] = read_entries;
       assign table_u[set*CLIENTS*8*13 +: CLIENTS*8*13] = u_entries;
