@@ -235,7 +235,11 @@ module ofm_calendars #(
               list_work[s*7 +: 7] <= scan_slot_last;
       end
 
-      // Switch the finished lists in at once so that no user sees a partial build
+      // Keep the run starts of the finished build
+      // The counts, lists and ordinals are used where they are built. Only the inactive calendar is
+      // ever rebuilt, and no unit reads the inactive calendar while no switch is pending, which is
+      // the only time it can be written. The run starts move on during the placement and are kept
+      // apart.
       wire result_clk;
 
       ofm_clock_gate u_result_gate (
@@ -245,28 +249,18 @@ module ofm_calendars #(
         .gated_clk   (result_clk)
       );
 
-      reg  [CLIENTS*7-1:0] slot_count;
       reg  [CLIENTS*7-1:0] list_base;
-      reg  [80*7-1:0]      slot_list;
-      reg  [80*3-1:0]      slot_ord;
 
       always @(posedge result_clk)
-        if (reset) begin
-          slot_count <= {CLIENTS*7{1'b0}};
-          list_base  <= {CLIENTS*7{1'b0}};
-          slot_list  <= {80*7{1'b0}};
-          slot_ord   <= {80*3{1'b0}};
-        end else if (load) begin
-          slot_count <= count_work;
-          list_base  <= {next_work[(CLIENTS-1)*7-1:0], 7'd0};
-          slot_list  <= list_work;
-          slot_ord   <= ord_work;
-        end
+        if (reset)
+          list_base <= {CLIENTS*7{1'b0}};
+        else if (load)
+          list_base <= {next_work[(CLIENTS-1)*7-1:0], 7'd0};
 
-      assign cal_slot_count[a*CLIENTS*7 +: CLIENTS*7] = slot_count;
+      assign cal_slot_count[a*CLIENTS*7 +: CLIENTS*7] = count_work;
       assign cal_list_base[a*CLIENTS*7 +: CLIENTS*7]  = list_base;
-      assign cal_slot_list[a*80*7 +: 80*7]             = slot_list;
-      assign cal_slot_ord[a*80*3 +: 80*3]              = slot_ord;
+      assign cal_slot_list[a*80*7 +: 80*7]             = list_work;
+      assign cal_slot_ord[a*80*3 +: 80*3]              = ord_work;
 
     end
   endgenerate
