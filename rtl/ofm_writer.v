@@ -103,13 +103,16 @@ module ofm_writer #(
       reg  [15:0] written;
       reg         stopped;
 
-      // Position bounds of the even and odd period among this and the following
-      reg  [12:0] reach_even;
-      reg  [12:0] reach_odd;
-      reg  [12:0] lead_even;
-      reg  [12:0] lead_odd;
-      reg  [12:0] ahead_even;
-      reg  [12:0] ahead_odd;
+      // Bounds of the even and odd period among this and the following, in data words
+      // A bound of k rounds of a period holds k Cn, with six fraction bits. Its upper bits count
+      // the period's data positions up to the bound, floor(k Cn / 64), so a word fits under the
+      // bound exactly when its data index within the period is at most that count.
+      reg  [18:0] reach_even;
+      reg  [18:0] reach_odd;
+      reg  [18:0] lead_even;
+      reg  [18:0] lead_odd;
+      reg  [18:0] ahead_even;
+      reg  [18:0] ahead_odd;
 
       localparam [CW-1:0] CLIENT_ID = c;
 
@@ -140,12 +143,12 @@ module ofm_writer #(
       wire ready_this           = parity ? ready_odd_this : ready_even_this;
       wire ready_following      = parity ? ready_even_following : ready_odd_following;
 
-      wire [12:0] reach_this      = parity ? reach_odd : reach_even;
-      wire [12:0] reach_following = parity ? reach_even : reach_odd;
-      wire [12:0] lead_this       = parity ? lead_odd : lead_even;
-      wire [12:0] lead_following  = parity ? lead_even : lead_odd;
-      wire [12:0] ahead_this      = parity ? ahead_odd : ahead_even;
-      wire [12:0] ahead_following = parity ? ahead_even : ahead_odd;
+      wire [18:0] reach_this      = parity ? reach_odd : reach_even;
+      wire [18:0] reach_following = parity ? reach_even : reach_odd;
+      wire [18:0] lead_this       = parity ? lead_odd : lead_even;
+      wire [18:0] lead_following  = parity ? lead_even : lead_odd;
+      wire [18:0] ahead_this      = parity ? ahead_odd : ahead_even;
+      wire [18:0] ahead_following = parity ? ahead_even : ahead_odd;
 
       // Pick the calendar of each period
       wire        calendar_this      = cal_active ^ after_switch(switch_pending, period, switch_period);
@@ -154,24 +157,20 @@ module ofm_writer #(
       wire [6:0]  slots_following = calendar_following ? cal_slot_count[(CLIENTS + c)*7 +: 7] : cal_slot_count[c*7 +: 7];
 
       // Lower bound of the current round, one round ahead once the round steps
-      wire [12:0] lead_now_this      = round_step ? ahead_this : lead_this;
-      wire [12:0] lead_now_following = round_step ? ahead_following : lead_following;
+      wire [18:0] lead_now_this      = round_step ? ahead_this : lead_this;
+      wire [18:0] lead_now_following = round_step ? ahead_following : lead_following;
 
       // Data words left in this period
       wire [13:0] remaining = {1'b0, count_this} - {1'b0, used};
       wire [3:0]  remaining_small = remaining[13] ? 4'd0 :
                                     (remaining[12:3] != 10'd0) ? 4'd8 : {1'b0, remaining[2:0]};
 
-      // Room between the position and the bounds of this period, saturated to a byte
-      wire [13:0] reach_room = {1'b0, reach_this} - {1'b0, position};
-      wire [13:0] lead_room  = {1'b0, lead_now_this} - {1'b0, position};
-      wire [7:0]  reach_room_small = reach_room[13] ? 8'd0 : (reach_room[12:8] != 5'd0) ? 8'hff : reach_room[7:0];
-      wire [7:0]  lead_room_small  = lead_room[13] ? 8'd0 : (lead_room[12:8] != 5'd0) ? 8'hff : lead_room[7:0];
-      wire        lead_room_negative = lead_room[13];
+      // Data words left under the reach bound of this period, saturated at 8
+      wire [13:0] reach_room = {1'b0, reach_this[18:6]} - {1'b0, used};
+      wire [3:0]  reach_room_small = reach_room[13] ? 4'd0 : (reach_room[12:3] != 10'd0) ? 4'd8 : {1'b0, reach_room[2:0]};
 
-      // Bounds of the following period, saturated to a byte
-      wire [7:0]  reach_following_small = (reach_following[12:8] != 5'd0) ? 8'hff : reach_following[7:0];
-      wire [7:0]  lead_following_small  = (lead_now_following[12:8] != 5'd0) ? 8'hff : lead_now_following[7:0];
+      // Data words under the reach bound of the following period, saturated at 8
+      wire [3:0]  reach_following_small = (reach_following[18:9] != 10'd0) ? 4'd8 : {1'b0, reach_following[8:6]};
 
       // Step each following data position in this period and from the start of the next
       // A step adds under 128, so the upper position bits take at most one shared increment.
@@ -203,22 +202,20 @@ module ofm_writer #(
           position_in[t*13 +: 13] = {low_sum[7] ? position_high_next : position[12:7], low_sum[6:0]};
           error_in[t*14 +: 14] = difference;
           wrap_in[t] = carry;
-          fits_in[t] = carry ? (q_step < reach_room_small) : (q_step <= reach_room_small);
+          fits_in[t] = t < reach_room_small;
 
           u_step = u_following[t*13 +: 13];
           u_nonzero = u_step != 13'd0;
           position_out[t*8 +: 8] = {1'b0, q_following[t*7 +: 7]} + {7'd0, u_nonzero};
           error_out[t*14 +: 14] = ~{1'b0, u_step};
           wrap_out[t] = u_nonzero;
-          fits_out[t] = (position_out[t*8 +: 8] <= reach_following_small) && (t < count_following);
+          fits_out[t] = t < reach_following_small;
         end
       end
 
       // First word of the cycle below the lower bound
-      wire        first_carry  = wrap_in[0];
-      wire [7:0]  first_offset = {1'b0, q_this[6:0]} + {7'd0, first_carry};
-      wire        late_in      = !lead_room_negative && first_offset <= lead_room_small;
-      wire        late_out     = position_out[7:0] <= lead_following_small;
+      wire        late_in      = used < lead_now_this[18:6];
+      wire        late_out     = lead_now_following[18:6] != 13'd0;
       wire        late         = !ready_this || ((remaining_small != 4'd0) ? late_in : late_out);
 
       // Accept the longest prefix within reach
@@ -401,22 +398,23 @@ module ofm_writer #(
       wire ahead_grow_following = (gap_zero && round_offset > AHEAD_LAST) || (gap_one && round_offset <= AHEAD_LAST);
 
       // Share one adder per bound, since the two periods never grow in the same round
-      wire [12:0] reach_sum = (reach_grow_this ? reach_this : reach_following) +
-                              {6'd0, reach_grow_this ? slots_this : slots_following};
-      wire [12:0] ahead_sum = (ahead_grow_this ? ahead_this : ahead_following) +
-                              {6'd0, ahead_grow_this ? slots_this : slots_following};
+      // A period's data count is committed before its bounds start to grow and holds while they do.
+      wire [18:0] reach_sum = (reach_grow_this ? reach_this : reach_following) +
+                              {6'd0, reach_grow_this ? count_this : count_following};
+      wire [18:0] ahead_sum = (ahead_grow_this ? ahead_this : ahead_following) +
+                              {6'd0, ahead_grow_this ? count_this : count_following};
 
-      wire [12:0] reach_step_this = reach_zero_this ? 13'd0 : reach_grow_this ? reach_sum : reach_this;
-      wire [12:0] reach_step_following = reach_zero_following ? 13'd0 :
+      wire [18:0] reach_step_this = reach_zero_this ? 19'd0 : reach_grow_this ? reach_sum : reach_this;
+      wire [18:0] reach_step_following = reach_zero_following ? 19'd0 :
                                          reach_grow_following ? reach_sum : reach_following;
-      wire [12:0] ahead_step_this = ahead_zero_this ? 13'd0 : ahead_grow_this ? ahead_sum : ahead_this;
-      wire [12:0] ahead_step_following = ahead_zero_following ? 13'd0 :
+      wire [18:0] ahead_step_this = ahead_zero_this ? 19'd0 : ahead_grow_this ? ahead_sum : ahead_this;
+      wire [18:0] ahead_step_following = ahead_zero_following ? 19'd0 :
                                          ahead_grow_following ? ahead_sum : ahead_following;
 
-      wire [12:0] reach_next_this      = round_step ? reach_step_this : reach_this;
-      wire [12:0] reach_next_following = round_step ? reach_step_following : reach_following;
-      wire [12:0] ahead_next_this      = round_step ? ahead_step_this : ahead_this;
-      wire [12:0] ahead_next_following = round_step ? ahead_step_following : ahead_following;
+      wire [18:0] reach_next_this      = round_step ? reach_step_this : reach_this;
+      wire [18:0] reach_next_following = round_step ? reach_step_following : reach_following;
+      wire [18:0] ahead_next_this      = round_step ? ahead_step_this : ahead_this;
+      wire [18:0] ahead_next_following = round_step ? ahead_step_following : ahead_following;
 
       // Clear the bounds of a new start period, which lies beyond reach
       wire restart = start_arm[c] && start_period[c*10 +: 10] != period;
@@ -424,19 +422,19 @@ module ofm_writer #(
       // Keep the bounds, clearing the slot that a new period hands to the period after next
       always @(posedge clk) begin
         if (reset || restart) begin
-          reach_even <= 13'd0;
-          reach_odd <= 13'd0;
-          lead_even <= 13'd0;
-          lead_odd <= 13'd0;
-          ahead_even <= 13'd0;
-          ahead_odd <= 13'd0;
+          reach_even <= 19'd0;
+          reach_odd <= 19'd0;
+          lead_even <= 19'd0;
+          lead_odd <= 19'd0;
+          ahead_even <= 19'd0;
+          ahead_odd <= 19'd0;
         end else begin
-          reach_even <= (advance_period && !parity) ? 13'd0 : parity ? reach_next_following : reach_next_this;
-          reach_odd <= (advance_period && parity) ? 13'd0 : parity ? reach_next_this : reach_next_following;
-          lead_even <= (advance_period && !parity) ? 13'd0 : parity ? lead_now_following : lead_now_this;
-          lead_odd <= (advance_period && parity) ? 13'd0 : parity ? lead_now_this : lead_now_following;
-          ahead_even <= (advance_period && !parity) ? 13'd0 : parity ? ahead_next_following : ahead_next_this;
-          ahead_odd <= (advance_period && parity) ? 13'd0 : parity ? ahead_next_this : ahead_next_following;
+          reach_even <= (advance_period && !parity) ? 19'd0 : parity ? reach_next_following : reach_next_this;
+          reach_odd <= (advance_period && parity) ? 19'd0 : parity ? reach_next_this : reach_next_following;
+          lead_even <= (advance_period && !parity) ? 19'd0 : parity ? lead_now_following : lead_now_this;
+          lead_odd <= (advance_period && parity) ? 19'd0 : parity ? lead_now_this : lead_now_following;
+          ahead_even <= (advance_period && !parity) ? 19'd0 : parity ? ahead_next_following : ahead_next_this;
+          ahead_odd <= (advance_period && parity) ? 19'd0 : parity ? ahead_next_this : ahead_next_following;
         end
       end
 
