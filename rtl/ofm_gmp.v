@@ -59,9 +59,15 @@ module ofm_gmp #(
   localparam [2:0] TYPE_CONTROL = 3'd3;
   localparam [2:0] TYPE_FILL    = 3'd4;
 
-  // Builder schedule in cycles after the commit
+  // Builder schedule in cycles after the start of a phase
   localparam BUILD_SPLIT = 9;
   localparam BUILD_LAST  = 18;
+
+  // Builders, each taking its clients one phase after another
+  // Four phases of 19 cycles end well before the writer can reach the period, 14 rounds after
+  // the commit at the earliest.
+  localparam BUILDERS = 4;
+  localparam PHASES   = (CLIENTS + BUILDERS - 1) / BUILDERS;
 
   integer i;
   integer g;
@@ -769,11 +775,12 @@ module ofm_gmp #(
         if (sum_index == c[4:0])
           law_count[c*13 +: 13] <= (sum_slots == 7'd0) ? 13'd0 : sum_clamped;
 
-  // Table builders, all clients at once after each commit
+  // Table builders, a phase of clients at a time after each commit
   reg        building;
   reg        build_set;
   reg        build_cal;
   reg  [4:0] build_step;
+  reg  [2:0] build_phase;
   wire       build_first = building && build_step >= 5'd1 && build_step <= 5'd8;
   wire       build_second = building && build_step >= BUILD_SPLIT + 1 && build_step <= BUILD_LAST - 1;
 
@@ -783,6 +790,7 @@ module ofm_gmp #(
       build_set    <= 1'b0;
       build_cal    <= 1'b0;
       build_step   <= 5'd0;
+      build_phase  <= 3'd0;
       table_ready  <= 2'b11;
       table_period <= {10'd1, 10'd0};
       table_count  <= {2*CLIENTS*13{1'b0}};
@@ -791,6 +799,7 @@ module ofm_gmp #(
       build_set  <= decide_period[0];
       build_cal  <= decide_cal;
       build_step <= 5'd0;
+      build_phase <= 3'd0;
       // Select the set by a branch rather than a variable part-select, which
       // some simulators misread once the RTL is flattened to a netlist
       if (decide_period[0]) begin
@@ -805,17 +814,23 @@ module ofm_gmp #(
     end else if (building) begin
       build_step <= build_step + 5'd1;
       if (build_step == BUILD_LAST) begin
-        building <= 1'b0;
-        table_ready[build_set] <= 1'b1;
+        build_step <= 5'd0;
+        build_phase <= build_phase + 3'd1;
+        if ({29'd0, build_phase} == PHASES - 1) begin
+          building <= 1'b0;
+          table_ready[build_set] <= 1'b1;
+        end
       end
     end
 
-  wire [CLIENTS*RW-1:0] build_read_entry;
-  wire [CLIENTS*13-1:0] build_u_entry;
-  wire [CLIENTS*7-1:0]  build_q_entry;
+  wire [BUILDERS*RW-1:0] build_read_entry;
+  wire [BUILDERS*13-1:0] build_u_entry;
+  wire [BUILDERS*7-1:0]  build_q_entry;
+
+  genvar builder;
 
   generate
-    for (client = 0; client < CLIENTS; client = client + 1) begin : g_builder
+    for (builder = 0; builder < BUILDERS; builder = builder + 1) begin : g_builder
 
       reg  [12:0] positions_less;
       reg  [12:0] bound;
@@ -826,8 +841,21 @@ module ofm_gmp #(
       reg  [12:0] error;
       reg  [6:0]  stride;
 
-      wire [12:0] count = table_count[({31'd0, build_set} * CLIENTS + client) * 13 +: 13];
-      wire [12:0] positions = {cal_slot_count[({31'd0, build_cal} * CLIENTS + client) * 7 +: 7], 6'd0};
+      // Select the client of the phase
+      reg  [12:0] count;
+      reg  [6:0]  slots;
+
+      always @(*) begin
+        count = 13'd0;
+        slots = 7'd0;
+        for (c = builder; c < CLIENTS; c = c + BUILDERS)
+          if ({29'd0, build_phase} == c / BUILDERS) begin
+            count = table_count[({31'd0, build_set} * CLIENTS + c) * 13 +: 13];
+            slots = cal_slot_count[({31'd0, build_cal} * CLIENTS + c) * 7 +: 7];
+          end
+      end
+
+      wire [12:0] positions = {slots, 6'd0};
       wire        empty = count == 13'd0;
 
       // Bound and wrap count of the next multiple of the count
@@ -875,53 +903,70 @@ module ofm_gmp #(
         end
 
       // An empty count gets a bound that the accumulator never reaches
-      assign build_read_entry[client*RW +: RW] = empty ? {13'h1fff, 4'd0} : {bound_next, wraps_next, bound_wrap};
-      assign build_u_entry[client*13 +: 13] = empty ? 13'd0 : error_next;
-      assign build_q_entry[client*7 +: 7] = empty ? 7'd0 : stride_next;
+      assign build_read_entry[builder*RW +: RW] = empty ? {13'h1fff, 4'd0} : {bound_next, wraps_next, bound_wrap};
+      assign build_u_entry[builder*13 +: 13] = empty ? 13'd0 : error_next;
+      assign build_q_entry[builder*7 +: 7] = empty ? 7'd0 : stride_next;
 
     end
   endgenerate
 
-  // Shift the entries into the set being built, each table under its own clock gate
+  // Shift the entries into the set being built, each table and phase under its own clock gate
+  genvar phase;
+
   generate
     for (set = 0; set < 2; set = set + 1) begin : g_set
 
-      wire read_clk;
-      wire writer_clk;
+      wire [CLIENTS*8*RW-1:0] read_entries;
+      wire [CLIENTS*8*13-1:0] u_entries;
+      wire [CLIENTS*8*7-1:0]  q_entries;
 
-      ofm_clock_gate u_read_gate (
-        .clk         (clk),
-        .enable      (reset || (build_first && build_set == set)),
-        .test_enable (scan_mode),
-        .gated_clk   (read_clk)
-      );
+      for (phase = 0; phase < PHASES; phase = phase + 1) begin : g_phase
 
-      ofm_clock_gate u_writer_gate (
-        .clk         (clk),
-        .enable      (build_second && build_set == set),
-        .test_enable (scan_mode),
-        .gated_clk   (writer_clk)
-      );
+        localparam FIRST = phase * BUILDERS;
+        localparam SHARE = (CLIENTS - FIRST < BUILDERS) ? CLIENTS - FIRST : BUILDERS;
 
-      reg [CLIENTS*8*RW-1:0] read_entries;
-      reg [CLIENTS*8*13-1:0] u_entries;
-      reg [CLIENTS*8*7-1:0]  q_entries;
+        wire read_clk;
+        wire writer_clk;
 
-      always @(posedge read_clk)
-        for (c = 0; c < CLIENTS; c = c + 1)
-          if (reset)
-            read_entries[c*8*RW +: 8*RW] <= {8{13'h1fff, 4'd0}};
-          else
-            read_entries[c*8*RW +: 8*RW] <= {build_read_entry[c*RW +: RW], read_entries[c*8*RW + RW +: 7*RW]};
+        ofm_clock_gate u_read_gate (
+          .clk         (clk),
+          .enable      (reset || (build_first && build_set == set && build_phase == phase)),
+          .test_enable (scan_mode),
+          .gated_clk   (read_clk)
+        );
 
-      // Leave the writer's tables without reset
-      // The writer takes no word of a period whose data count is 0, and every count other than 0
-      // comes with a build, so the tables are never used before they are written.
-      always @(posedge writer_clk)
-        for (c = 0; c < CLIENTS; c = c + 1) begin
-          u_entries[c*8*13 +: 8*13] <= {build_u_entry[c*13 +: 13], u_entries[c*8*13 + 13 +: 7*13]};
-          q_entries[c*8*7 +: 8*7] <= {build_q_entry[c*7 +: 7], q_entries[c*8*7 + 7 +: 7*7]};
-        end
+        ofm_clock_gate u_writer_gate (
+          .clk         (clk),
+          .enable      (build_second && build_set == set && build_phase == phase),
+          .test_enable (scan_mode),
+          .gated_clk   (writer_clk)
+        );
+
+        reg [SHARE*8*RW-1:0] read_part;
+        reg [SHARE*8*13-1:0] u_part;
+        reg [SHARE*8*7-1:0]  q_part;
+
+        always @(posedge read_clk)
+          for (c = 0; c < SHARE; c = c + 1)
+            if (reset)
+              read_part[c*8*RW +: 8*RW] <= {8{13'h1fff, 4'd0}};
+            else
+              read_part[c*8*RW +: 8*RW] <= {build_read_entry[c*RW +: RW], read_part[c*8*RW + RW +: 7*RW]};
+
+        // Leave the writer's tables without reset
+        // The writer takes no word of a period whose data count is 0, and every count other than
+        // 0 comes with a build, so the tables are never used before they are written.
+        always @(posedge writer_clk)
+          for (c = 0; c < SHARE; c = c + 1) begin
+            u_part[c*8*13 +: 8*13] <= {build_u_entry[c*13 +: 13], u_part[c*8*13 + 13 +: 7*13]};
+            q_part[c*8*7 +: 8*7] <= {build_q_entry[c*7 +: 7], q_part[c*8*7 + 7 +: 7*7]};
+          end
+
+        assign read_entries[FIRST*8*RW +: SHARE*8*RW] = read_part;
+        assign u_entries[FIRST*8*13 +: SHARE*8*13]    = u_part;
+        assign q_entries[FIRST*8*7 +: SHARE*8*7]      = q_part;
+
+      end
 
       assign read_table[set] = read_entries;
       assign table_u[set*CLIENTS*8*13 +: CLIENTS*8*13] = u_entries;
