@@ -157,6 +157,7 @@ module dorado_ofm #(
   wire [2*CLIENTS*13-1:0]    table_count;
   wire [2*CLIENTS*8*7-1:0]   table_q;
   wire [2*CLIENTS*8*13-1:0]  table_u;
+  wire                       table_newer;
   wire [2*10-1:0]            table_period;
   wire [1:0]                 table_ready;
   wire [CLIENTS-1:0]         start_arm;
@@ -225,6 +226,7 @@ module dorado_ofm #(
     .table_count      (table_count),
     .table_q          (table_q),
     .table_u          (table_u),
+    .table_newer      (table_newer),
     .table_period     (table_period),
     .table_ready      (table_ready),
     .start_arm        (start_arm),
@@ -344,6 +346,7 @@ module dorado_ofm #(
     .table_count        (table_count),
     .table_q            (table_q),
     .table_u            (table_u),
+    .table_newer        (table_newer),
     .table_period       (table_period),
     .table_ready        (table_ready),
     .start_arm          (start_arm),

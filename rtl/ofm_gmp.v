@@ -36,6 +36,7 @@ module ofm_gmp #(
   output reg  [2*CLIENTS*13-1:0]    table_count,
   output wire [2*CLIENTS*8*7-1:0]   table_q,
   output wire [2*CLIENTS*8*13-1:0]  table_u,
+  output reg                        table_newer,
   output reg  [2*10-1:0]            table_period,
   output reg  [1:0]                 table_ready,
   output wire [CLIENTS-1:0]         start_arm,
@@ -792,6 +793,7 @@ module ofm_gmp #(
       build_step   <= 5'd0;
       build_phase  <= 3'd0;
       table_ready  <= 2'b11;
+      table_newer  <= 1'b1;
       table_period <= {10'd1, 10'd0};
       table_count  <= {2*CLIENTS*13{1'b0}};
     end else if (commit) begin
@@ -800,6 +802,7 @@ module ofm_gmp #(
       build_cal  <= decide_cal;
       build_step <= 5'd0;
       build_phase <= 3'd0;
+      table_newer <= decide_period[0];
       // Select the set by a branch rather than a variable part-select, which
       // some simulators misread once the RTL is flattened to a netlist
       if (decide_period[0]) begin
@@ -917,8 +920,6 @@ module ofm_gmp #(
     for (set = 0; set < 2; set = set + 1) begin : g_set
 
       wire [CLIENTS*8*RW-1:0] read_entries;
-      wire [CLIENTS*8*13-1:0] u_entries;
-      wire [CLIENTS*8*7-1:0]  q_entries;
 
       for (phase = 0; phase < PHASES; phase = phase + 1) begin : g_phase
 
@@ -926,7 +927,6 @@ module ofm_gmp #(
         localparam SHARE = (CLIENTS - FIRST < BUILDERS) ? CLIENTS - FIRST : BUILDERS;
 
         wire read_clk;
-        wire writer_clk;
 
         ofm_clock_gate u_read_gate (
           .clk         (clk),
@@ -935,16 +935,7 @@ module ofm_gmp #(
           .gated_clk   (read_clk)
         );
 
-        ofm_clock_gate u_writer_gate (
-          .clk         (clk),
-          .enable      (build_second && build_set == set && build_phase == phase),
-          .test_enable (scan_mode),
-          .gated_clk   (writer_clk)
-        );
-
         reg [SHARE*8*RW-1:0] read_part;
-        reg [SHARE*8*13-1:0] u_part;
-        reg [SHARE*8*7-1:0]  q_part;
 
         always @(posedge read_clk)
           for (c = 0; c < SHARE; c = c + 1)
@@ -953,26 +944,71 @@ module ofm_gmp #(
             else
               read_part[c*8*RW +: 8*RW] <= {build_read_entry[c*RW +: RW], read_part[c*8*RW + RW +: 7*RW]};
 
-        // Leave the writer's tables without reset
-        // The writer takes no word of a period whose data count is 0, and every count other than
-        // 0 comes with a build, so the tables are never used before they are written.
-        always @(posedge writer_clk)
-          for (c = 0; c < SHARE; c = c + 1) begin
-            u_part[c*8*13 +: 8*13] <= {build_u_entry[c*13 +: 13], u_part[c*8*13 + 13 +: 7*13]};
-            q_part[c*8*7 +: 8*7] <= {build_q_entry[c*7 +: 7], q_part[c*8*7 + 7 +: 7*7]};
-          end
-
         assign read_entries[FIRST*8*RW +: SHARE*8*RW] = read_part;
-        assign u_entries[FIRST*8*13 +: SHARE*8*13]    = u_part;
-        assign q_entries[FIRST*8*7 +: SHARE*8*7]      = q_part;
 
       end
 
       assign read_table[set] = read_entries;
-      assign table_u[set*CLIENTS*8*13 +: CLIENTS*8*13] = u_entries;
-      assign table_q[set*CLIENTS*8*7 +: CLIENTS*8*7] = q_entries;
 
     end
   endgenerate
+
+  // Keep the writer's tables as the newer period's and the older period's
+  // The writer steps beyond its own period only into the newer one, so it needs no select there.
+  // The newer tables move to the older ones at each commit, before the builders overwrite them.
+  // Neither has a reset: the writer takes no word of a period whose data count is 0, and every
+  // count other than 0 comes with a build, so the tables are never used before they are written.
+  wire [CLIENTS*8*13-1:0] u_newer;
+  wire [CLIENTS*8*7-1:0]  q_newer;
+
+  generate
+    for (phase = 0; phase < PHASES; phase = phase + 1) begin : g_writer_phase
+
+      localparam FIRST = phase * BUILDERS;
+      localparam SHARE = (CLIENTS - FIRST < BUILDERS) ? CLIENTS - FIRST : BUILDERS;
+
+      wire writer_clk;
+
+      ofm_clock_gate u_writer_gate (
+        .clk         (clk),
+        .enable      (build_second && build_phase == phase),
+        .test_enable (scan_mode),
+        .gated_clk   (writer_clk)
+      );
+
+      reg [SHARE*8*13-1:0] u_part;
+      reg [SHARE*8*7-1:0]  q_part;
+
+      always @(posedge writer_clk)
+        for (c = 0; c < SHARE; c = c + 1) begin
+          u_part[c*8*13 +: 8*13] <= {build_u_entry[c*13 +: 13], u_part[c*8*13 + 13 +: 7*13]};
+          q_part[c*8*7 +: 8*7] <= {build_q_entry[c*7 +: 7], q_part[c*8*7 + 7 +: 7*7]};
+        end
+
+      assign u_newer[FIRST*8*13 +: SHARE*8*13] = u_part;
+      assign q_newer[FIRST*8*7 +: SHARE*8*7]   = q_part;
+
+    end
+  endgenerate
+
+  wire older_clk;
+
+  ofm_clock_gate u_older_gate (
+    .clk         (clk),
+    .enable      (commit),
+    .test_enable (scan_mode),
+    .gated_clk   (older_clk)
+  );
+
+  reg [CLIENTS*8*13-1:0] u_older;
+  reg [CLIENTS*8*7-1:0]  q_older;
+
+  always @(posedge older_clk) begin
+    u_older <= u_newer;
+    q_older <= q_newer;
+  end
+
+  assign table_u = {u_older, u_newer};
+  assign table_q = {q_older, q_newer};
 
 endmodule

@@ -25,6 +25,7 @@ module ofm_writer #(
   input  wire [2*CLIENTS*13-1:0]    table_count,
   input  wire [2*CLIENTS*8*7-1:0]   table_q,
   input  wire [2*CLIENTS*8*13-1:0]  table_u,
+  input  wire                       table_newer,
   input  wire [2*10-1:0]            table_period,
   input  wire [1:0]                 table_ready,
   input  wire [CLIENTS-1:0]         start_arm,
@@ -135,17 +136,19 @@ module ofm_writer #(
       // Select the tables of this period and the following one
       wire [12:0]  count_even = table_count[c*13 +: 13];
       wire [12:0]  count_odd  = table_count[(CLIENTS + c)*13 +: 13];
-      wire [55:0]  q_even     = table_q[c*56 +: 56];
-      wire [55:0]  q_odd      = table_q[(CLIENTS + c)*56 +: 56];
-      wire [103:0] u_even     = table_u[c*104 +: 104];
-      wire [103:0] u_odd      = table_u[(CLIENTS + c)*104 +: 104];
+      wire [55:0]  q_newer    = table_q[c*56 +: 56];
+      wire [55:0]  q_older    = table_q[(CLIENTS + c)*56 +: 56];
+      wire [103:0] u_newer    = table_u[c*104 +: 104];
+      wire [103:0] u_older    = table_u[(CLIENTS + c)*104 +: 104];
+      wire         this_newer = parity == table_newer;
 
       wire [12:0]  count_this      = parity ? count_odd : count_even;
       wire [12:0]  count_following = parity ? count_even : count_odd;
-      wire [55:0]  q_this          = parity ? q_odd : q_even;
-      wire [55:0]  q_following     = parity ? q_even : q_odd;
-      wire [103:0] u_this          = parity ? u_odd : u_even;
-      wire [103:0] u_following     = parity ? u_even : u_odd;
+      // A following period that is ready is always the newer one
+      wire [55:0]  q_this          = this_newer ? q_newer : q_older;
+      wire [55:0]  q_following     = q_newer;
+      wire [103:0] u_this          = this_newer ? u_newer : u_older;
+      wire [103:0] u_following     = u_newer;
 
       wire ready_even_this      = table_ready[0] && table_period[9:0] == period;
       wire ready_odd_this       = table_ready[1] && table_period[19:10] == period;
