@@ -115,16 +115,16 @@ module ofm_writer #(
       reg  [15:0] written;
       reg         stopped;
 
-      // Bounds of the even and odd period among this and the following, in data words
+      // Bounds of this period and the following one, in data words
       // A bound of k rounds of a period holds k Cn, with six fraction bits. Its upper bits count
       // the period's data positions up to the bound, floor(k Cn / 64), so a word fits under the
       // bound exactly when its data index within the period is at most that count.
-      reg  [18:0] reach_even;
-      reg  [18:0] reach_odd;
-      reg  [18:0] lead_even;
-      reg  [18:0] lead_odd;
-      reg  [18:0] ahead_even;
-      reg  [18:0] ahead_odd;
+      reg  [18:0] reach_this;
+      reg  [18:0] reach_following;
+      reg  [18:0] lead_this;
+      reg  [18:0] lead_following;
+      reg  [18:0] ahead_this;
+      reg  [18:0] ahead_following;
 
       localparam [CW-1:0] CLIENT_ID = c;
 
@@ -156,13 +156,6 @@ module ofm_writer #(
       wire ready_odd_following  = table_ready[1] && table_period[19:10] == period_following;
       wire ready_this           = parity ? ready_odd_this : ready_even_this;
       wire ready_following      = parity ? ready_even_following : ready_odd_following;
-
-      wire [18:0] reach_this      = parity ? reach_odd : reach_even;
-      wire [18:0] reach_following = parity ? reach_even : reach_odd;
-      wire [18:0] lead_this       = parity ? lead_odd : lead_even;
-      wire [18:0] lead_following  = parity ? lead_even : lead_odd;
-      wire [18:0] ahead_this      = parity ? ahead_odd : ahead_even;
-      wire [18:0] ahead_following = parity ? ahead_even : ahead_odd;
 
       // Pick the calendar of each period
       wire        calendar_this      = cal_active ^ after_switch(switch_pending, period, switch_period);
@@ -419,22 +412,29 @@ module ofm_writer #(
       // Clear the bounds of a new start period, which lies beyond reach
       wire restart = start_arm[c] && start_period[c*10 +: 10] != period;
 
-      // Keep the bounds, clearing the slot that a new period hands to the period after next
+      // Keep the bounds, handing the following period's on when the period advances
       always @(posedge clk) begin
         if (reset || restart) begin
-          reach_even <= 19'd0;
-          reach_odd <= 19'd0;
-          lead_even <= 19'd0;
-          lead_odd <= 19'd0;
-          ahead_even <= 19'd0;
-          ahead_odd <= 19'd0;
+          reach_this <= 19'd0;
+          reach_following <= 19'd0;
+          lead_this <= 19'd0;
+          lead_following <= 19'd0;
+          ahead_this <= 19'd0;
+          ahead_following <= 19'd0;
+        end else if (advance_period) begin
+          reach_this <= reach_next_following;
+          reach_following <= 19'd0;
+          lead_this <= lead_now_following;
+          lead_following <= 19'd0;
+          ahead_this <= ahead_next_following;
+          ahead_following <= 19'd0;
         end else begin
-          reach_even <= (advance_period && !parity) ? 19'd0 : parity ? reach_next_following : reach_next_this;
-          reach_odd <= (advance_period && parity) ? 19'd0 : parity ? reach_next_this : reach_next_following;
-          lead_even <= (advance_period && !parity) ? 19'd0 : parity ? lead_now_following : lead_now_this;
-          lead_odd <= (advance_period && parity) ? 19'd0 : parity ? lead_now_this : lead_now_following;
-          ahead_even <= (advance_period && !parity) ? 19'd0 : parity ? ahead_next_following : ahead_next_this;
-          ahead_odd <= (advance_period && parity) ? 19'd0 : parity ? ahead_next_this : ahead_next_following;
+          reach_this <= reach_next_this;
+          reach_following <= reach_next_following;
+          lead_this <= lead_now_this;
+          lead_following <= lead_now_following;
+          ahead_this <= ahead_next_this;
+          ahead_following <= ahead_next_following;
         end
       end
 
