@@ -41,17 +41,12 @@ module ofm_write_stage #(
 
   localparam IW = index_width(POOL_DEPTH);
 
-  // Keep a one-hot bank tag per entry, zero when the entry is free, beside its row and data
-  reg  [POOL_DEPTH*16-1:0] entry_tag;
-  wire [POOL_DEPTH*72-1:0] entry_word;
+  // Keep a valid flag and a bank per entry beside its row and data
   reg  [POOL_DEPTH-1:0]    entry_valid;
+  wire [POOL_DEPTH*4-1:0]  entry_bank;
+  wire [POOL_DEPTH*72-1:0] entry_word;
   integer entry;
   integer bank;
-
-  always @(*) begin
-    for (entry = 0; entry < POOL_DEPTH; entry = entry + 1)
-      entry_valid[entry] = entry_tag[entry*16 +: 16] != 16'd0;
-  end
 
   // Drain pointers, one per bank
   reg  [16*IW-1:0] bank_pointer;
@@ -112,7 +107,7 @@ module ofm_write_stage #(
   always @(*) begin
     for (bank = 0; bank < 16; bank = bank + 1) begin
       for (entry = 0; entry < POOL_DEPTH; entry = entry + 1) begin
-        request[entry] = entry_tag[entry*16 + bank] && !entry_leave[entry];
+        request[entry] = entry_valid[entry] && entry_bank[entry*4 +: 4] == bank[3:0] && !entry_leave[entry];
         request_upper[entry] = request[entry] && (entry >= pointer_next[bank*IW +: IW]);
       end
       lowest_upper = request_upper & (~request_upper + 1'b1);
@@ -226,16 +221,16 @@ module ofm_write_stage #(
     end
   end
 
-  // Insert and free the bank tags
+  // Insert and free the entries
   always @(posedge clk) begin
     if (reset) begin
-      entry_tag <= {POOL_DEPTH*16{1'b0}};
+      entry_valid <= {POOL_DEPTH{1'b0}};
     end else begin
       for (entry = 0; entry < POOL_DEPTH; entry = entry + 1)
         if (entry_take[entry])
-          entry_tag[entry*16 +: 16] <= 16'd1 << entry_input[entry*76 + 72 +: 4];
+          entry_valid[entry] <= 1'b1;
         else if (entry_leave[entry])
-          entry_tag[entry*16 +: 16] <= 16'd0;
+          entry_valid[entry] <= 1'b0;
     end
   end
 
@@ -246,6 +241,7 @@ module ofm_write_stage #(
     for (position = 0; position < POOL_DEPTH; position = position + 1) begin : g_entry
       wire       entry_clock;
       reg [71:0] word;
+      reg [3:0]  word_bank;
 
       ofm_clock_gate u_gate (
         .clk         (clk),
@@ -254,10 +250,13 @@ module ofm_write_stage #(
         .gated_clk   (entry_clock)
       );
 
-      always @(posedge entry_clock)
+      always @(posedge entry_clock) begin
         word <= entry_input[position*76 +: 72];
+        word_bank <= entry_input[position*76 + 72 +: 4];
+      end
 
       assign entry_word[position*72 +: 72] = word;
+      assign entry_bank[position*4 +: 4]   = word_bank;
     end
   endgenerate
 
