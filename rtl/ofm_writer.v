@@ -140,7 +140,7 @@ module ofm_writer #(
       wire [55:0]  q_older    = table_q[(CLIENTS + c)*56 +: 56];
       wire [103:0] u_newer    = table_u[c*104 +: 104];
       wire [103:0] u_older    = table_u[(CLIENTS + c)*104 +: 104];
-      wire         this_newer = parity == table_newer;
+      reg          this_newer;
 
       wire [12:0]  count_this      = parity ? count_odd : count_even;
       wire [12:0]  count_following = parity ? count_even : count_odd;
@@ -290,6 +290,19 @@ module ofm_writer #(
       end
 
       wire [9:0] used_high_next = used[12:3] + 10'd1;
+
+      // Note whether this period's tables are the newer ones, from the period being loaded
+      // Just after a commit the flag is a cycle late, which is harmless: the newer tables still
+      // hold the period that moved to the older ones, and the period before has no tables ready.
+      wire [9:0] period_load = start_arm[c] ? start_period[c*10 +: 10] : advance_period ? period_following : period;
+
+      always @(posedge clk) begin
+        if (reset) begin
+          this_newer <= 1'b0;
+        end else begin
+          this_newer <= period_load[0] == table_newer;
+        end
+      end
 
       // Advance the context by the accepted words
       // The error term is held as a difference with a pending add of the data count and a pending
