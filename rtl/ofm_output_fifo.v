@@ -21,8 +21,11 @@ module ofm_output_fifo #(
 );
 
   // The output register is one of the entries
+  // The storage keeps one sync header bit of each block, since the two bits of every block the
+  // encoder builds differ. The output register keeps both, so that it reads 0 after reset.
   localparam ENTRIES = FIFO_DEPTH - 1;
-  localparam WIDTH = 533;
+  localparam WIDTH = 525;
+  localparam OUTPUT_WIDTH = 533;
 
   reg  [ENTRIES-1:0]       write_pointer;
   reg  [ENTRIES-1:0]       read_pointer;
@@ -30,13 +33,23 @@ module ofm_output_fifo #(
   wire [ENTRIES*WIDTH-1:0] storage;
   wire [WIDTH-1:0]         write_entry;
   reg  [WIDTH-1:0]         head_entry;
-  reg  [WIDTH-1:0]         output_entry;
+  reg  [OUTPUT_WIDTH-1:0]  head_block;
+  reg  [OUTPUT_WIDTH-1:0]  output_entry;
   wire                     output_load;
   wire                     output_clock;
 
   integer entry;
 
-  assign write_entry = {enc_block, enc_group, enc_cal};
+  // Drop the lower sync header bit of each block
+  genvar lane;
+
+  generate
+    for (lane = 0; lane < 8; lane = lane + 1) begin : g_pack
+      assign write_entry[5 + lane*65 +: 65] = {enc_block[lane*66 + 65], enc_block[lane*66 +: 64]};
+    end
+  endgenerate
+
+  assign write_entry[4:0] = {enc_group, enc_cal};
 
   // Move the head into the output register when that one is free or leaving
   assign output_load = storage_level[0] && (!tx_valid || tx_ready);
@@ -88,6 +101,14 @@ module ofm_output_fifo #(
       head_entry = head_entry | ({WIDTH{read_pointer[entry]}} & storage[entry*WIDTH +: WIDTH]);
   end
 
+  // Restore the lower sync header bit as the complement of the upper one
+  always @* begin
+    head_block[4:0] = head_entry[4:0];
+    for (entry = 0; entry < 8; entry = entry + 1)
+      head_block[5 + entry*66 +: 66] = {head_entry[5 + entry*65 + 64], !head_entry[5 + entry*65 + 64],
+                                        head_entry[5 + entry*65 +: 64]};
+  end
+
   // Output register, cleared by reset through its clock gate
   ofm_clock_gate u_output_gate (
     .clk         (clk),
@@ -98,9 +119,9 @@ module ofm_output_fifo #(
 
   always @(posedge output_clock) begin
     if (reset)
-      output_entry <= {WIDTH{1'b0}};
+      output_entry <= {OUTPUT_WIDTH{1'b0}};
     else
-      output_entry <= head_entry;
+      output_entry <= head_block;
   end
 
   always @(posedge clk) begin
@@ -112,7 +133,7 @@ module ofm_output_fifo #(
       tx_valid <= 1'b0;
   end
 
-  assign tx_block = output_entry[WIDTH-1:5];
+  assign tx_block = output_entry[OUTPUT_WIDTH-1:5];
   assign tx_slot_group = output_entry[4:1];
   assign tx_calendar = output_entry[0];
 
