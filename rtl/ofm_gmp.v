@@ -956,7 +956,7 @@ module ofm_gmp #(
   // Keep the writer's tables as the newer period's and the older period's
   // The writer steps beyond its own period only into the newer one, so it needs no select there.
   // The newer tables move to the older ones at each commit, before the builders overwrite them.
-  // Neither has a reset: the writer takes no word of a period whose data count is 0, and every
+  // Neither has a reset. The writer takes no word of a period whose data count is 0, and every
   // count other than 0 comes with a build, so the tables are never used before they are written.
   wire [CLIENTS*8*13-1:0] u_newer;
   wire [CLIENTS*8*7-1:0]  q_newer;

@@ -292,8 +292,8 @@ module ofm_writer #(
       wire [9:0] used_high_next = used[12:3] + 10'd1;
 
       // Note whether this period's tables are the newer ones, from the period being loaded
-      // Just after a commit the flag is a cycle late, which is harmless: the newer tables still
-      // hold the period that moved to the older ones, and the period before has no tables ready.
+      // Just after a commit the flag is a cycle late. That is harmless, because the newer tables
+      // still hold the period that moved to the older ones and the period before has none ready.
       wire [9:0] period_load = start_arm[c] ? start_period[c*10 +: 10] : advance_period ? period_following : period;
 
       always @(posedge clk) begin
