@@ -101,7 +101,12 @@ error term e_m = ceil(m rem / Cn) Cn - m rem lies in [0, Cn). From the state
 with U[t] = (t rem) mod Cn and Q[t] = t q + floor(t rem / Cn), for t = 1 to 8.
 A period starts at j_0 = 0, e_0 = 0. The tables T, U and Q are built for each
 client when its Cn for a period is known, and are held for two periods (the
-period being read and the next), indexed by the period's lowest bit.
+period being read and the next). T is indexed by the period's lowest bit. U
+and Q are held as the newer period's and the older period's, and the newer
+move to the older at each commit, because the writer steps beyond its own
+period only into the newer one. Four builders take four clients each in
+turn, so the tables of a period are ready 76 cycles after its count is
+committed, well before the writer can first need them 14 rounds later.
 
 Data count law
 ~~~~~~~~~~~~~~
