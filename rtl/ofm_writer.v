@@ -79,14 +79,8 @@ module ofm_writer #(
   endfunction
 
   // Per-client views for the lane selects
-  wire [CLIENTS*13-1:0]   client_position;
-  wire [CLIENTS*14-1:0]   client_error;
-  wire [CLIENTS*13-1:0]   client_error_add;
-  wire [CLIENTS-1:0]      client_error_plus;
-  wire [CLIENTS*4-1:0]    client_remaining;
-  wire [CLIENTS*8*13-1:0] client_u_this;
-  wire [CLIENTS*8*7-1:0]  client_q_this;
-  wire [CLIENTS*8*8-1:0]  client_position_out;
+  wire [CLIENTS*8*13-1:0] merged_position;
+  wire [CLIENTS*8-1:0]    merged_this;
   wire [CLIENTS*2-1:0]    client_period;
   wire [CLIENTS*7-1:0]    client_slots_this;
   wire [CLIENTS*7-1:0]    client_slots_following;
@@ -94,11 +88,6 @@ module ofm_writer #(
   wire [CLIENTS-1:0]      client_calendar_following;
   wire [CLIENTS*4-1:0]    client_accepted;
   wire [CLIENTS*4-1:0]    client_dropped;
-
-  // Lane steps, computed below from the client of each lane
-  reg  [8*13-1:0] lane_position_in;
-  reg  [8*14-1:0] lane_difference;
-  reg  [7:0]      lane_carry;
 
   genvar c;
 
@@ -179,19 +168,36 @@ module ofm_writer #(
       // Data words under the reach bound of the following period, saturated at 8
       wire [3:0]  reach_following_small = (reach_following[18:9] != 10'd0) ? 4'd8 : {1'b0, reach_following[8:6]};
 
-      // Step from the start of the following period, and bound both parts by reach
-      // The steps within this period are taken per lane, below.
+      // Step each following data position in this period and from the start of the next
+      // A step adds under 128, so the upper position bits take at most one shared increment.
+      wire [5:0] position_high_next = position[12:7] + 6'd1;
+
+      reg  [8*13-1:0] position_in;
+      reg  [8*14-1:0] error_in;
+      reg  [7:0]      wrap_in;
       reg  [7:0]      fits_in;
       reg  [8*8-1:0]  position_out;
       reg  [8*14-1:0] error_out;
       reg  [7:0]      wrap_out;
       reg  [7:0]      fits_out;
+      reg  [13:0]     difference;
+      reg  [7:0]      q_step;
+      reg  [7:0]      low_sum;
+      reg             carry;
       reg  [12:0]     u_step;
       reg             u_nonzero;
       integer t;
 
       always @(*) begin
         for (t = 0; t < 8; t = t + 1) begin
+          difference = error + {1'b0, error_wrap ? count_this : 13'd0} + {13'd0, error_plus} -
+                       {1'b0, u_this[t*13 +: 13]};
+          carry = difference[13];
+          q_step = {1'b0, q_this[t*7 +: 7]};
+          low_sum = {1'b0, position[6:0]} + q_step + {7'd0, carry};
+          position_in[t*13 +: 13] = {low_sum[7] ? position_high_next : position[12:7], low_sum[6:0]};
+          error_in[t*14 +: 14] = difference;
+          wrap_in[t] = carry;
           fits_in[t] = t < reach_room_small;
 
           u_step = u_following[t*13 +: 13];
@@ -276,15 +282,12 @@ module ofm_writer #(
               error_next = error_out[t*14 +: 14];
               wrap_next = wrap_out[t];
             end
-        end else if (take_in[0]) begin
-          position_next = 13'd0;
-          error_next = 14'd0;
-          wrap_next = 1'b0;
+        end else begin
           for (t = 0; t < 8; t = t + 1)
-            if (ing_valid[t] && ing_client[t*CW +: CW] == CLIENT_ID && last_in[ing_rank[t*3 +: 3]]) begin
-              position_next = position_next | lane_position_in[t*13 +: 13];
-              error_next = error_next | lane_difference[t*14 +: 14];
-              wrap_next = wrap_next | lane_carry[t];
+            if (last_in[t]) begin
+              position_next = position_in[t*13 +: 13];
+              error_next = error_in[t*14 +: 14];
+              wrap_next = wrap_in[t];
             end
         end
       end
@@ -451,14 +454,23 @@ module ofm_writer #(
         end
       end
 
-      assign client_position[c*13 +: 13]      = position;
-      assign client_error[c*14 +: 14]         = error;
-      assign client_error_add[c*13 +: 13]     = error_wrap ? count_this : 13'd0;
-      assign client_error_plus[c]             = error_plus;
-      assign client_remaining[c*4 +: 4]       = remaining_small;
-      assign client_u_this[c*104 +: 104]      = u_this;
-      assign client_q_this[c*56 +: 56]        = q_this;
-      assign client_position_out[c*64 +: 64]  = position_out;
+      // Give the lanes the position of each rank and whether it lies in this period
+      reg [8*13-1:0] merged;
+      reg [7:0]      merged_in;
+      integer shift;
+
+      always @(*) begin
+        for (t = 0; t < 8; t = t + 1) begin
+          merged_in[t] = t < remaining_small;
+          merged[t*13 +: 13] = position_in[t*13 +: 13];
+          for (shift = 0; shift <= t; shift = shift + 1)
+            if (remaining_small == shift[3:0])
+              merged[t*13 +: 13] = {5'd0, position_out[(t - shift)*8 +: 8]};
+        end
+      end
+
+      assign merged_position[c*104 +: 104]  = merged;
+      assign merged_this[c*8 +: 8]          = merged_in;
       assign client_period[c*2 +: 2]        = period[1:0];
       assign client_slots_this[c*7 +: 7]    = slots_this;
       assign client_slots_following[c*7 +: 7] = slots_following;
@@ -481,20 +493,9 @@ module ofm_writer #(
     end
   end
 
-  // Select each lane's context, table steps, period and slot counts from its client
-  // A lane of rank r steps r + 1 data positions on from its client's position, within this
-  // period while r is below the client's remaining words, and otherwise from the start of the
-  // following period. Ranks never exceed the lane number.
+  // Select each lane's position, period and slot counts from its client
   reg [8*13-1:0] lane_position;
   reg [7:0]      lane_this;
-  reg [8*13-1:0] lane_base;
-  reg [8*14-1:0] lane_error;
-  reg [8*13-1:0] lane_error_add;
-  reg [7:0]      lane_error_plus;
-  reg [8*4-1:0]  lane_remaining;
-  reg [8*13-1:0] lane_u;
-  reg [8*7-1:0]  lane_q;
-  reg [8*8-1:0]  lane_position_out;
   reg [8*2-1:0]  lane_period;
   reg [8*7-1:0]  lane_slots_this;
   reg [8*7-1:0]  lane_slots_following;
@@ -502,19 +503,13 @@ module ofm_writer #(
   reg [7:0]      lane_calendar_following;
   reg            lane_hit;
   reg            rank_hit;
-  reg [3:0]      out_rank;
   integer lane;
   integer client;
   integer rank;
 
   always @(*) begin
-    lane_base = {8*13{1'b0}};
-    lane_error = {8*14{1'b0}};
-    lane_error_add = {8*13{1'b0}};
-    lane_error_plus = 8'd0;
-    lane_remaining = {8*4{1'b0}};
-    lane_u = {8*13{1'b0}};
-    lane_q = {8*7{1'b0}};
+    lane_position = {8*13{1'b0}};
+    lane_this = 8'd0;
     lane_period = {8*2{1'b0}};
     lane_slots_this = {8*7{1'b0}};
     lane_slots_following = {8*7{1'b0}};
@@ -523,16 +518,11 @@ module ofm_writer #(
     for (lane = 0; lane < 8; lane = lane + 1)
       for (client = 0; client < CLIENTS; client = client + 1) begin
         lane_hit = ing_client[lane*CW +: CW] == client[CW-1:0];
-        lane_base[lane*13 +: 13] = lane_base[lane*13 +: 13] | ({13{lane_hit}} & client_position[client*13 +: 13]);
-        lane_error[lane*14 +: 14] = lane_error[lane*14 +: 14] | ({14{lane_hit}} & client_error[client*14 +: 14]);
-        lane_error_add[lane*13 +: 13] = lane_error_add[lane*13 +: 13] |
-                                        ({13{lane_hit}} & client_error_add[client*13 +: 13]);
-        lane_error_plus[lane] = lane_error_plus[lane] | (lane_hit && client_error_plus[client]);
-        lane_remaining[lane*4 +: 4] = lane_remaining[lane*4 +: 4] | ({4{lane_hit}} & client_remaining[client*4 +: 4]);
         for (rank = 0; rank <= lane; rank = rank + 1) begin
           rank_hit = lane_hit && ing_rank[lane*3 +: 3] == rank[2:0];
-          lane_u[lane*13 +: 13] = lane_u[lane*13 +: 13] | ({13{rank_hit}} & client_u_this[(client*8 + rank)*13 +: 13]);
-          lane_q[lane*7 +: 7] = lane_q[lane*7 +: 7] | ({7{rank_hit}} & client_q_this[(client*8 + rank)*7 +: 7]);
+          lane_position[lane*13 +: 13] = lane_position[lane*13 +: 13] |
+                                         ({13{rank_hit}} & merged_position[(client*8 + rank)*13 +: 13]);
+          lane_this[lane] = lane_this[lane] | (rank_hit && merged_this[client*8 + rank]);
         end
         lane_period[lane*2 +: 2] = lane_period[lane*2 +: 2] |
                                    ({2{lane_hit}} & client_period[client*2 +: 2]);
@@ -543,41 +533,6 @@ module ofm_writer #(
         lane_calendar_this[lane] = lane_calendar_this[lane] | (lane_hit && client_calendar_this[client]);
         lane_calendar_following[lane] = lane_calendar_following[lane] | (lane_hit && client_calendar_following[client]);
       end
-  end
-
-  // Take the position of a lane beyond this period from its client's steps into the following one
-  always @(*) begin
-    lane_position_out = {8*8{1'b0}};
-    for (lane = 0; lane < 8; lane = lane + 1) begin
-      out_rank = {1'b0, ing_rank[lane*3 +: 3]} - lane_remaining[lane*4 +: 4];
-      for (client = 0; client < CLIENTS; client = client + 1)
-        for (rank = 0; rank <= lane; rank = rank + 1)
-          if (ing_client[lane*CW +: CW] == client[CW-1:0] && out_rank == rank[3:0])
-            lane_position_out[lane*8 +: 8] = lane_position_out[lane*8 +: 8] |
-                                             client_position_out[(client*8 + rank)*8 +: 8];
-    end
-  end
-
-  // Step each lane within its client's period
-  // The error term is taken with its pending add of the data count and pending increment, as in
-  // the context. A step adds under 128, so the upper position bits take at most one increment.
-  reg [13:0] difference;
-  reg [7:0]  low_sum;
-  reg [5:0]  position_high_next;
-
-  always @(*) begin
-    for (lane = 0; lane < 8; lane = lane + 1) begin
-      difference = lane_error[lane*14 +: 14] + {1'b0, lane_error_add[lane*13 +: 13]} +
-                   {13'd0, lane_error_plus[lane]} - {1'b0, lane_u[lane*13 +: 13]};
-      low_sum = {1'b0, lane_base[lane*13 +: 7]} + {1'b0, lane_q[lane*7 +: 7]} + {7'd0, difference[13]};
-      position_high_next = lane_base[lane*13 + 7 +: 6] + 6'd1;
-      lane_difference[lane*14 +: 14] = difference;
-      lane_carry[lane] = difference[13];
-      lane_position_in[lane*13 +: 13] = {low_sum[7] ? position_high_next : lane_base[lane*13 + 7 +: 6], low_sum[6:0]};
-      lane_this[lane] = {1'b0, ing_rank[lane*3 +: 3]} < lane_remaining[lane*4 +: 4];
-      lane_position[lane*13 +: 13] = lane_this[lane] ? lane_position_in[lane*13 +: 13] :
-                                                       {5'd0, lane_position_out[lane*8 +: 8]};
-    end
   end
 
   // Stage W3 registers
