@@ -193,8 +193,11 @@ covers it.
      - A data position whose word was not written (R + t > W) sends the fill
        block instead of bank data and is counted in ``UNDERFLOWS[c]``. The
        client is armed again and restarts at the target lead in a later
-       period.
-     - ``stop``
+       period. A client that loses its slots is armed only at the start of
+       its first period without slots; arming it a period earlier lost up to
+       22 stored words when the request came late in a period.
+     - ``stop``, which stops the client and requests the switch in round 44
+       of a period
    * - S2
      - A client resized with the calendar overflows its store before its
        count follows.

@@ -199,7 +199,9 @@ of period n+2 and later with the new calendar's slot list. From the request
 until the switch, writes to either calendar and a second request are refused
 with ``apb_slverr``, and the status shows the switch pending. A client that
 loses all its slots must be stopped at the ingress before the request; its
-later words are dropped and counted.
+later words are dropped and counted. The words already in its store leave in
+periods n and n+1, however late in period n the request comes, and the client
+is armed at the start of period n+2, its first period without slots.
 
 The ingress rate of a resized client must change when its writer crosses into
 period n+2, that is about 24 rounds (about 300 ns at the shim's pace) before

@@ -250,6 +250,7 @@ module ofm_gmp #(
   reg  [CLIENTS-1:0]    decide_choose;
   reg  [CLIENTS-1:0]    decide_rearm;
   reg  [CLIENTS-1:0]    decide_second;
+  reg  [CLIENTS-1:0]    decide_lose;
   reg  [9:0]            decide_period;
   reg                   decide_cal;
 
@@ -415,15 +416,17 @@ module ofm_gmp #(
           decide_choose[client] <= 1'b0;
           decide_rearm[client] <= 1'b0;
           decide_second[client] <= 1'b0;
+          decide_lose[client] <= 1'b0;
         end else begin
           decide_choose[client] <= 1'b0;
           decide_rearm[client] <= 1'b0;
           decide_second[client] <= second && !armed[client];
+          decide_lose[client] <= 1'b0;
           if (!client_enable[client]) begin
             decide_count[client*13 +: 13] <= 13'd0;
           end else if (slots == 7'd0) begin
             decide_count[client*13 +: 13] <= 13'd0;
-            decide_rearm[client] <= !armed[client];
+            decide_lose[client] <= !armed[client];
           end else if (armed[client] && !start_valid[client]) begin
             decide_count[client*13 +: 13] <= nominal_clamped;
             decide_choose[client] <= 1'b1;
@@ -463,6 +466,18 @@ module ofm_gmp #(
       wire        reached = (start_at == read_period_next && late_round) || start_at == s1_round[15:6];
       wire        tables_built = table_ready[start_at[0]] && table_period[start_at[0]*10 +: 10] == start_at;
 
+      // Hold a loss of slots until the client's last period with slots ends
+      // The count of that period was committed a period earlier and its words
+      // are still in the store, so the client is armed only at the commit that
+      // starts its first period without slots.
+      reg lose_pending;
+
+      always @(posedge clk)
+        if (reset || !client_enable[client])
+          lose_pending <= 1'b0;
+        else if (commit)
+          lose_pending <= decide_lose[client];
+
       always @(posedge clk)
         if (reset) begin
           armed[client] <= 1'b1;
@@ -477,7 +492,7 @@ module ofm_gmp #(
         end else if (commit && decide_choose[client]) begin
           start_valid[client] <= 1'b1;
           start_period[client*10 +: 10] <= decide_period;
-        end else if (commit && decide_rearm[client]) begin
+        end else if (commit && (decide_rearm[client] || lose_pending)) begin
           armed[client] <= 1'b1;
           start_valid[client] <= 1'b0;
         end else if (commit && decide_second[client]) begin

@@ -75,3 +75,24 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and the chains stitched after the floorplan, and scan_out is tied low in the RTL"
+
+# Coverage
+[[coverage.exclude]]
+module = "ofm_calendars"
+text = ["else if (load)"]
+reason = "the list base registers are clocked through a gate that only reset or load opens, so an edge with neither comes only when scan_mode forces the gate open, and scan_mode is held low in functional operation"
+
+[[coverage.exclude]]
+module = "ofm_gmp"
+text = ["end else if (armed[client]) begin"]
+reason = "a start period is chosen at the commit one period before it and its tables are ready 76 cycles later, so the client is always released in rounds 40 to 63 of that period and is never still armed with a chosen start when the start period itself is committed"
+
+[[coverage.exclude]]
+module = "ofm_writer"
+text = ["remaining_small = remaining[13] ? 4'd0"]
+reason = "used grows only by words taken below the remaining count, and the count of the writer's period changes only when its table set is rebuilt for two periods later, by which time the unwritten positions of that period have underflowed and armed the client, which clears the context"
+
+[[coverage.exclude]]
+module = "ofm_writer"
+text = ["reach_room_small = reach_room[13] ? 4'd0"]
+reason = "used grows only by words taken below the reach bound, which never shrinks while the writer is in its period and is cleared only where used is zero as well, at a restart, after an exhausted period or before the writer may enter the period"

@@ -384,13 +384,19 @@ module dorado_ofm_tb;
     if (!status[2 + k]) bench_error($sformatf("calendar %0d list never built", k));
   endtask
 
-  task automatic request_switch(output int at_period);
+  // A late request waits for round 44 of a period, so that the stores of the clients reach into the
+  // last period before the switch
+  task automatic request_switch(output int at_period, input bit late = 1'b0);
     logic [31:0] rdata;
     bit err;
     bit done;
     int round_before;
     int round_after;
-    wait_mid_period();
+    if (late)
+      wait_read_round((model.read_round() / PERIOD_ROUNDS + (model.read_round() % PERIOD_ROUNDS >= 44)) *
+                      PERIOD_ROUNDS + 44);
+    else
+      wait_mid_period();
     round_before = model.read_round();
     apb_access(1'b1, REG_CONTROL, 32'd1, rdata, err, done);
     round_after = model.read_round();
@@ -674,7 +680,8 @@ module dorado_ofm_tb;
     end
     bring_up(counts, nominal, enable, first_switch);
     setup_client(0, 1'b1, 600, 300);
-    setup_client(14, 1'b1, 300, 0);
+    // Client 14 starts in calendar 0 with a nominal count above the 319 of its five slots
+    setup_client(14, 1'b1, 400, 0);
     setup_client(15, 1'b0, 300, 300);
     set_rate(15, 300);
     wait_shown_round(PERIOD_ROUNDS * first_switch + 8);
@@ -713,6 +720,9 @@ module dorado_ofm_tb;
     if (!data[3]) bench_error($sformatf("IRQ_STATUS %h after the switch", data));
     reg_read(REG_STATUS, data);
     if (data[1:0] !== 2'b00) bench_error($sformatf("STATUS %h after the switch", data));
+    reg_read(REG_CLIENT_COUNT + 12'd56, data);
+    if (data !== {3'd0, 13'd319, 3'd0, 13'd319})
+      bench_error($sformatf("CLIENT_COUNT[14] %h in its start period, expected the clamped 319 twice", data));
     reg_write(REG_IRQ_STATUS, 32'h8);
     #100;
     if (apb_irq !== 1'b0) bench_error("apb_irq still high after its status bit was cleared");
@@ -935,20 +945,32 @@ module dorado_ofm_tb;
     int second_switch;
     int third_switch;
     int fills_before;
+    logic [31:0] drops;
     uniform_setup(counts, nominal, enable);
     bring_up(counts, nominal, enable, first_switch);
     wait_shown_round(PERIOD_ROUNDS * (first_switch + 1) + 8);
 
-    $display("[%0d] client 5 stopped at the ingress", model.cycle);
-    flow_mode[5] = FLOW_OFF;
-    model.allow_fill[5] = 1'b1;
-    wait_shown_round(model.shown_round() + 40);
-    if (model.fills[5] == 0) bench_error("client 5 sent no fill block after its ingress stopped");
-    setup_client(5, 1'b0, 0, nominal[5]);
+    // Stop client 5 at the ingress late in a period and switch to a calendar without it. The switch
+    // comes at the start of the period after next, so every word in the store leaves first and the
+    // client underflows only once the store is empty.
     for (int s = 0; s < SLOTS; s++) entries[s] = model.cal[1][s] == 5 ? -1 : model.cal[1][s];
     write_calendar(0, entries);
     wait_list_built(0);
-    request_switch(second_switch);
+    wait_read_round((model.read_round() / PERIOD_ROUNDS + 1) * PERIOD_ROUNDS + 43);
+    $display("[%0d] client 5 stopped at the ingress in round %0d, losing its slots at the next switch",
+             model.cycle, model.read_round());
+    flow_mode[5] = FLOW_OFF;
+    model.allow_fill[5] = 1'b1;
+    request_switch(second_switch, 1'b1);
+    wait_shown_round(PERIOD_ROUNDS * second_switch);
+    $display("[%0d] switch: client 5 sent %0d words, %0d left as data, %0d fill blocks",
+             model.cycle, model.sent[5], model.delivered[5], model.fills[5]);
+    reg_read(REG_DROPS + 12'd20, drops);
+    if (model.delivered[5] + int'(drops) != model.sent[5])
+      bench_error($sformatf("client 5 lost %0d of its stored words before losing its slots",
+                            model.sent[5] - int'(drops) - model.delivered[5]));
+    if (model.fills[5] == 0) bench_error("client 5 sent no fill block after its ingress stopped");
+    setup_client(5, 1'b0, 0, nominal[5]);
     wait_shown_round(PERIOD_ROUNDS * second_switch + 8);
     fills_before = model.fills[5];
     model.allow_fill[5] = 1'b0;
@@ -960,9 +982,26 @@ module dorado_ofm_tb;
     request_switch(third_switch);
     wait_read_round(PERIOD_ROUNDS * third_switch - LEAD + 1);
     set_rate(5, nominal[5]);
-    wait_shown_round(PERIOD_ROUNDS * (third_switch + 2));
+    wait_shown_round(PERIOD_ROUNDS * third_switch + 8);
     if (model.first_lead[5] < LEAD - 2 || model.first_lead[5] > LEAD + 1)
       bench_error($sformatf("client 5 restarted at a lead of %0d rounds", model.first_lead[5]));
+
+    // Disabled in its start period, the client keeps both derived counts and sends fill for their
+    // remaining data positions, then goes idle without a restart
+    fills_before = model.fills[5];
+    flow_mode[5] = FLOW_OFF;
+    model.allow_fill[5] = 1'b1;
+    setup_client(5, 1'b0, nominal[5], nominal[5]);
+    $display("[%0d] client 5 disabled in its start period, read round %0d", model.cycle, model.read_round());
+    wait_shown_round(PERIOD_ROUNDS * (third_switch + 2) + 8);
+    if (model.fills[5] == fills_before) bench_error("client 5 sent no fill block after it was disabled");
+    fills_before = model.fills[5];
+    wait_mid_period();
+    reg_expect(REG_CLIENT_COUNT + 12'd20, 32'h0, "CLIENT_COUNT[5] two periods after its disable");
+    wait_shown_round(PERIOD_ROUNDS * (third_switch + 3));
+    if (model.fills[5] != fills_before || model.restarts[5] != 1)
+      bench_error($sformatf("disabled client 5: %0d fill blocks after its derived periods, %0d restarts",
+                            model.fills[5] - fills_before, model.restarts[5]));
     final_checks();
   endtask
 
@@ -981,8 +1020,8 @@ module dorado_ofm_tb;
     final_checks();
   endtask
 
-  // Write in flight when the core reset is asserted
-  task automatic reset_during_write(logic [11:0] addr, logic [31:0] value, realtime pulse);
+  // Write in flight when the core reset is asserted, the given number of pclk edges into the access
+  task automatic reset_during_write(logic [11:0] addr, logic [31:0] value, realtime pulse, int edges = 1);
     logic [31:0] rdata;
     bit err;
     bit done;
@@ -992,7 +1031,7 @@ module dorado_ofm_tb;
       apb_access(1'b1, addr, value, rdata, err, done);
       begin
         wait (apb_enable === 1'b1);
-        @(posedge pclk);
+        repeat (edges) @(posedge pclk);
         #2;
         stop_flows();
         rst_n = 1'b0;
@@ -1068,6 +1107,13 @@ module dorado_ofm_tb;
     while (!model.active) @(posedge clk);
     wait_cycles(300);
     reg_expect(REG_CLIENT_SETUP + 12'd40, 32'h0, "CLIENT_SETUP[10] written as a short core reset came");
+
+    // The core has made the write and raised the acknowledge when the reset comes
+    $display("[%0d] short core reset with the acknowledge of a write on its way", model.cycle);
+    reset_during_write(REG_CLIENT_SETUP + 12'd44, 32'h8000_0041, 3.0, 3);
+    while (!model.active) @(posedge clk);
+    wait_cycles(300);
+    reg_expect(REG_CLIENT_SETUP + 12'd44, 32'h0, "CLIENT_SETUP[11] written before a short core reset");
 
     $display("[%0d] traffic after the core resets", model.cycle);
     program_and_switch(counts, nominal, enable, at_period);
@@ -1235,6 +1281,19 @@ module dorado_ofm_tb;
     model.set_cal_entry(0, 0, 3);
     reg_expect(REG_CAL0, 32'h83, "CAL0[0]");
     reg_expect(REG_CLIENT_COUNT, 32'h0, "CLIENT_COUNT[0]");
+
+    // A nominal count below P/8 starts the client at P/8, which is 8 for one slot.
+    // Client 3 sends no words, so it underflows and restarts in every period.
+    $display("[%0d] client 3 starts on one slot with a nominal count of 0", model.cycle);
+    setup_client(3, 1'b1, 0, 0);
+    model.allow_fill[3] = 1'b1;
+    wait_list_built(0);
+    request_switch(at_period);
+    wait_shown_round(PERIOD_ROUNDS * at_period + 4);
+    wait_mid_period();
+    reg_expect(REG_CLIENT_COUNT + 12'd12, {3'd0, 13'd8, 3'd0, 13'd8}, "CLIENT_COUNT[3] in its start period");
+    wait_shown_round(PERIOD_ROUNDS * (at_period + 2));
+    if (model.fills[3] == 0) bench_error("client 3 sent no fill block without words");
     final_checks();
   endtask
 
