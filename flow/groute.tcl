@@ -18,7 +18,9 @@ set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4-M7 0.2
 
 # Route and report congestion
-global_route -congestion_iterations 50 \
+# The stage finishes with congestion left, so that its report and timing can
+# be read. The detailed route refuses a global route that still overflows.
+global_route -congestion_iterations 50 -allow_congestion \
   -congestion_report_file $flow_dir/7_groute_congestion.rpt -verbose
 
 # Repair antennas
@@ -33,7 +35,7 @@ repair_timing -setup
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $flow_dir/7_groute_congestion_final.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/7_groute_congestion_final.rpt
 
 # Report
 estimate_parasitics -global_routing

@@ -1,6 +1,27 @@
 # Dorado-OFM detailed route
 
 set flow_dir $::env(FLOW_DIR)
+
+# Refuse a global route that overflows
+# The last congestion table of the global-route log ends in a Total line
+# whose last field is the count of overflowing gcell edges.
+set overflow ""
+set log [open $flow_dir/groute.log]
+foreach line [split [read $log] "\n"] {
+  if {[regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {
+    set overflow $total
+  }
+}
+close $log
+if {$overflow eq ""} {
+  error "Route: no congestion total found in the global-route log"
+}
+if {$overflow > 0 && ![info exists ::env(ROUTE_WITH_OVERFLOW)]} {
+  error "Route: global routing left $overflow overflowing gcell edges"
+}
+puts "Route: global routing left $overflow overflowing gcell edges"
+
+# Read the global route
 set fast_corner 1
 source flow/libraries.tcl
 read_db $flow_dir/7_groute.odb
