@@ -186,7 +186,7 @@ tools:
 	@echo "Tools: all installed"
 
 ci: tools
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) reset-states
 	$(MAKE) place
 	$(MAKE) scan-shift

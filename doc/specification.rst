@@ -378,17 +378,17 @@ Size
 ----
 
 The plan expected about 80,000 cells. The full RTL with ``CLIENTS`` at 16
-synthesizes to 323,387 cells, 53,370 of them registers, and 57,542 um2 with
+synthesizes to 291,422 cells, 50,050 of them registers, and 53,452 um2 with
 the banks (11,236 um2). Synthesized alone, the units give:
 
 ====================== ======== ==========
 Unit                   Cells    Registers
 ====================== ======== ==========
-``ofm_write_stage``    98,605   8,636
-``ofm_writer``         88,505   5,809
-``ofm_gmp``            64,666   15,892
-``ofm_calendars``      19,261   5,070
-``ofm_output_fifo``    11,922   7,502
+``ofm_write_stage``    95,038   7,756
+``ofm_writer``         81,882   6,449
+``ofm_gmp``            54,621   14,980
+``ofm_calendars``      13,761   3,246
+``ofm_output_fifo``    11,760   7,398
 ``ofm_read_path``      11,057   3,700
 ``ofm_core_regs``      9,422    2,222
 ``ofm_frame_buffer``   4,737    2,240
@@ -398,20 +398,25 @@ others                 658      186
 ====================== ======== ==========
 
 The excess is structural. The write stage lets every bank drain any of the
-80 pool entries, so each of the 16 banks selects one of 80 words of 72 bits.
-The writer advances every client by up to eight data positions in one cycle,
-with a lookup, a compare and an add for each step of each client. The engine
+80 pool entries, so each of the 16 banks selects one of 80 words of 72 bits,
+and any free entry takes any of the eight placed words. The writer advances
+every client by up to eight data positions in one cycle, with a lookup, a
+compare and an add for each step of each client. A search per lane instead
+of per client saved about 8,500 cells but missed the clock by 97 ps after
+global routing and raised the wire demand, so it was not kept. The engine
 keeps its tables for two periods on both the writer's and the read side.
 ``CLIENTS`` of 12 saved 14% of the cells at the first synthesis, which leaves
 the design near three times the plan, so ``CLIENTS`` stays at 16, the count
-that the requirements and the review cases use. The write stage's drain and
-the writer's search are to be restructured before the outline is frozen.
+that the requirements and the review cases use. The write stage's drain is
+also where global routing overflows, and it is to be restructured, with a
+new pool derivation, before the outline is frozen.
 
 Open items
 ----------
 
-* The design synthesizes to 323,387 cells. The limits name 100,000 and
-  allow 1.5 times that (see Size).
+* The design synthesizes to 291,422 cells. The limits name 100,000 and
+  allow 1.5 times that (see Size). Global routing overflows over the write
+  stage's drain, so the outline is not yet frozen.
 
 * The store gives each client 51 rounds of its positions: 255 words for a
   client of five slots and 51 words for a client of one slot, against the 256

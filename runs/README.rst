@@ -17,6 +17,10 @@ pool 80, W4 in one step   placement     -28.9      -2,478    --     --       -- 
 W4 multiples registered   placement     -11.4      -27.6     --     --       --    54,525        first-clock-tree.rst
 density 0.65              global route  +14.1      0         +10.0  13,724   --    58,570        first-clock-tree.rst
 density 0.58              global route  -15.5      -15.6     +10.0  8,530    --    58,811        first-clock-tree.rst
+per-lane search           global route  -97.2      -702.0    +0.9   35,161   --    54,153        global-route-trials.rst
+per-client steps back     global route  +5.1       0         +10.0  21,016   --    52,971        global-route-trials.rst
+lower layer adjustments   global route  +28.9      0         +10.0  138      --    53,032        global-route-trials.rst
+lost-slot fix             global route  -35.9      -191.7    +10.0  6,375    --    54,331        global-route-trials.rst
 ========================= ============= ========== ========= ====== ======== ===== ============= ======================
 
 The synthesis area includes the 16 banks (11,236 um2); the placement area is
