@@ -19,24 +19,26 @@ and the full sign-off have not run.
 
 ## Targets and results
 
-Bench and mutant figures come from the twelve runs on the RTL of commit
-2b6a7f6. Synthesis, placement, clock tree and global-route figures come from
-the flow of commit 1cb3025 on that RTL (runs/first-clock-tree.rst).
+Bench, coverage and mutant figures come from the twelve runs on the RTL of
+commit e0f3175. Synthesis, placement, clock tree and global-route figures
+come from the flow of commit 2a938e8 on that RTL (runs/global-route-trials.rst).
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
 | Throughput, full calendar at the shim's pace | 6250 blocks/kcycle | 6250 (`workload`) | met |
 | Throughput, `tx_ready` high | 8000 blocks/kcycle | 8000 (`peak`) | met |
 | Grant to encoder input, every bank | at most 9, spread 0 | 9 in every run, every block timed | met |
-| No word lost, calendar switch in traffic | no loss | no loss (`switch`) | met |
+| No word lost, calendar switch in traffic | no loss | no loss (`switch`, `stop`) | met |
 | Write pool within the ingress rule | no drop | peak 72 of 80, no drop (`aligned`) | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 20 of 30, 15 of 20 | open |
-| Setup slack, slow corner, placed | at most 50 ps short | -17.8 ps, 122 endpoints | met |
-| Setup and hold after the clock tree | not negative | +16.2 ps, hold +10.0 ps | met |
-| Global-route overflow | none | 8,530 gcell edges | open |
-| Cells | 100,000, at most 150,000 | 323,387 synthesized | open |
-| SLVT share | at most 32% | 3.4% placed, 19.5% synthesized | met |
-| Utilization at the floorplan, aspect | 52%, 1.4:1 | 52.3%, 411.264 x 293.760 um | met |
+| Line and branch coverage | 90% | every item passes, four reasoned exclusions | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 20 of 30, 14 of 20 | open |
+| Setup slack, slow corner, placed | at most 50 ps short | -3.3 ps, 5 endpoints | met |
+| Setup and hold after the clock tree | not negative | +5.8 ps, hold +9.6 ps | met |
+| Setup and hold after global routing | not negative | -35.9 ps, hold +10.0 ps | open |
+| Global-route overflow | none | 6,375 gcell edges | open |
+| Cells | 100,000, at most 150,000 | 291,422 synthesized | open |
+| SLVT share | at most 32% | 3.9% placed, 15.6% synthesized | met |
+| Utilization at the floorplan, aspect | 52%, 1.4:1 | 51.7%, 399.168 x 285.120 um | met |
 | Keep-out, pins by edge, bank rows, 16 chains | floorplan rules | floorplan check passes | met |
 | Control outputs after reset | never unknown | none unknown (`make reset-states`) | met |
 | Scan chains flush in shift | every bit at every output | 16 chains pass (`make scan-shift`) | met |
@@ -49,26 +51,26 @@ Closed in this state:
 - Full-size RTL of every unit, with the top-level testbench and its reference
   model (doc/specification.rst gives the behaviour, doc/interface.rst the
   ports and registers); all twelve runs pass, among them a pool pile-up beyond
-  the ingress rule.
+  the ingress rule and a switch that removes a stopped client's slots late in
+  a period.
 - Constraints for the `func` and `shift` modes, the flow through global
   routing with scan chains stitched by location, equivalence of the placed
-  netlist with the RTL, the early sign-off of the placed design, and the own
-  checks of reset states, scan shift and the floorplan.
+  netlist with the RTL, the early sign-off of the placed design, coverage in
+  CI, and the own checks of reset states, scan shift and the floorplan.
 
 Open (each with its figure in `signoff/pending` and `runs/`):
 
-- The design is 3.2 times the planned cell count; the write stage's drain,
+- The design is 2.9 times the planned cell count; the write stage's drain,
   the writer's search and the GMP engine's tables are the cause (the
-  specification's Size section). The full sign-off cannot fit in the build
-  machine's memory at this size.
+  specification's Size section, runs/size-reduction.rst). The full sign-off
+  cannot fit in the build machine's memory at this size.
 - Global routing overflows over the write stage's drain multiplexers and the
-  writer, so detailed routing has not started.
+  writer, so detailed routing has not started (runs/global-route-trials.rst).
 - Ten mutants of the whole draw survive.
 - The store holds 51 rounds per client (255 words at five slots), short of 256
   words per client.
 - The calendar switch is not aligned to the FlexE overhead frame.
-- Coverage has not been measured in CI, and `make ci` takes about an hour,
-  above the 20 minutes aimed at.
+- `make ci` takes about 35 minutes, above the 20 aimed at.
 
 ## Building
 
@@ -79,7 +81,7 @@ versions and which step each runs are listed in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of the lock, design, bench and mutants, the reset-state check, the flow through placement, the scan shift, equivalence, early sign-off and the floorplan check |
+| `make ci` | the test command: sign-off of the lock, design, bench, coverage and mutants, the reset-state check, the flow through placement, the scan shift, equivalence, early sign-off and the floorplan check |
 | `make synth` | synthesis to `build/synth/dorado_ofm.v` |
 | `make place` | floorplan, power grid, scan, placement, one database per stage in `build/flow/` |
 | `make cts`, `make groute` | clock tree, global route |
