@@ -636,6 +636,45 @@ module dorado_ofm_tb;
     end
   endtask
 
+  // Data positions left in the writer's period of client c, or -1 while unknown
+  function automatic int writer_room(int c);
+    int count;
+    if (!model.writer_known[c] || model.writer_pending[c] > 0) return -1;
+    count = model.cn[c][model.writer_period[c]];
+    if (count <= 0 || model.cn[c][model.writer_period[c] + 1] <= 0) return -1;
+    return count - model.writer_index[c];
+  endfunction
+
+  // Send one burst per client in a single cycle once its writer has exactly room[c] positions left
+  // in its period. A room below the burst size makes the burst cross into the following period,
+  // which traffic at the flow rates never does, because a client then sends one word a cycle.
+  task automatic writer_bursts(int size[CLIENTS], int room[CLIENTS]);
+    bit pending[CLIENTS];
+    int left;
+    int waited;
+    left = 0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      pending[c] = size[c] > 0;
+      if (pending[c]) left++;
+    end
+    waited = 0;
+    while (left > 0 && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+      for (int c = 0; c < CLIENTS; c++)
+        if (pending[c] && writer_room(c) == room[c]) begin
+          flow_extra[c] = size[c];
+          pending[c] = 1'b0;
+          left--;
+          $display("[%0d] burst of %0d words on client %0d with %0d positions left in its period %0d",
+                   model.cycle, size[c], c, room[c], model.writer_period[c]);
+          wait_cycles(2);
+          break;
+        end
+    end
+    if (left > 0) bench_error($sformatf("%0d writer bursts never found their position", left));
+  endtask
+
   // Tests
   task automatic test_throughput(bit peak);
     int counts[CLIENTS];
@@ -661,6 +700,28 @@ module dorado_ofm_tb;
     check_client_counts();
     wait_shown_round(PERIOD_ROUNDS * (at_period + 4));
     check_settled(at_period + 4, rates);
+
+    // Bursts that cross into the following period at each room from 1 to 7, then bursts of two
+    // and four words inside a period
+    begin
+      int size[CLIENTS];
+      int room[CLIENTS];
+      for (int c = 0; c < CLIENTS; c++) begin
+        size[c] = 8;
+        room[c] = 1 + (c + (peak ? 3 : 0)) % 7;
+      end
+      writer_bursts(size, room);
+      for (int c = 0; c < CLIENTS; c++) room[c] = 7 - room[c] % 7;
+      writer_bursts(size, room);
+      for (int round = 0; round < 3; round++) begin
+        for (int c = 0; c < CLIENTS; c++) begin
+          size[c] = c % 4 < 2 ? 4 : 2;
+          room[c] = 40 + c - 9 * round;
+        end
+        writer_bursts(size, room);
+      end
+    end
+    wait_shown_round(PERIOD_ROUNDS * (model.read_round() / PERIOD_ROUNDS + 2));
     final_checks();
   endtask
 
@@ -770,10 +831,19 @@ module dorado_ofm_tb;
       bench_error($sformatf("reach not reached: leads up to %0d and %0d rounds", model.lead_max[0], model.lead_max[1]));
     wait_shown_round(PERIOD_ROUNDS * (at_period + 5));
 
+    // Client 12 meets its reach with bursts of eight words, so that its reach bounds, rather than
+    // its lead, decide which words it takes
+    $display("[%0d] client 12 bursts up to its reach", model.cycle);
+    model.may_skip[12] = 1'b1;
+    flow_extra[12] += 160;
+    wait_shown_round(PERIOD_ROUNDS * (at_period + 6));
+    if (model.lead_max[12] < REACH - 2)
+      bench_error($sformatf("client 12 reached a lead of only %0d rounds", model.lead_max[12]));
+
     $display("[%0d] client 1 beyond the rule and the reach", model.cycle);
     model.lossy[1] = 1'b1;
     flow_extra[1] += 40;
-    wait_shown_round(PERIOD_ROUNDS * (at_period + 7));
+    wait_shown_round(PERIOD_ROUNDS * (at_period + 8));
     final_checks();
     if (model.gaps[1] == 0) bench_error("no word of client 1 was dropped beyond the reach");
   endtask
@@ -1294,6 +1364,26 @@ module dorado_ofm_tb;
     reg_expect(REG_CLIENT_COUNT + 12'd12, {3'd0, 13'd8, 3'd0, 13'd8}, "CLIENT_COUNT[3] in its start period");
     wait_shown_round(PERIOD_ROUNDS * (at_period + 2));
     if (model.fills[3] == 0) bench_error("client 3 sent no fill block without words");
+
+    // A client on 68 slots carries a data count above 4095, over periods of both parities.
+    // Client 6 takes lane 1 of four groups.
+    begin
+      int entries[SLOTS];
+      for (int s = 0; s < SLOTS; s++) entries[s] = s % 10 == 9 ? 1 : s % 16 == 1 ? 6 : 12;
+      $display("[%0d] client 12 on 68 slots with 4300 words a period, client 1 on 8, client 6 on 4", model.cycle);
+      setup_client(12, 1'b1, 4300, 4300);
+      setup_client(1, 1'b1, 480, 480);
+      setup_client(6, 1'b1, 250, 250);
+      write_calendar(1, entries);
+      wait_list_built(1);
+      set_rate(12, 4300);
+      set_rate(1, 480);
+      set_rate(6, 250);
+      request_switch(at_period);
+      wait_shown_round(PERIOD_ROUNDS * (at_period + 4));
+      if (model.delivered[12] < 3 * 4000)
+        bench_error($sformatf("client 12 delivered only %0d words on 68 slots", model.delivered[12]));
+    end
     final_checks();
   endtask
 

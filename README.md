@@ -70,7 +70,7 @@ Open (each with its figure in `signoff/pending` and `runs/`):
 - The store holds 51 rounds per client (255 words at five slots), short of 256
   words per client.
 - The calendar switch is not aligned to the FlexE overhead frame.
-- `make ci` takes about 35 minutes, above the 20 aimed at.
+- `make ci` takes about 30 minutes, above the 20 aimed at.
 
 ## Building
 
