@@ -19,7 +19,7 @@ and the full sign-off have not run.
 
 ## Targets and results
 
-Bench, coverage and mutant figures come from the twelve runs on the RTL of
+Bench, coverage and mutant figures come from the twelve runs of commit 2e21a6a on the RTL of
 commit e0f3175. Synthesis, placement, clock tree and global-route figures
 come from the flow of commit 2a938e8 on that RTL (runs/global-route-trials.rst).
 
@@ -31,7 +31,7 @@ come from the flow of commit 2a938e8 on that RTL (runs/global-route-trials.rst).
 | No word lost, calendar switch in traffic | no loss | no loss (`switch`, `stop`) | met |
 | Write pool within the ingress rule | no drop | peak 72 of 80, no drop (`aligned`) | met |
 | Line and branch coverage | 90% | every item passes, four reasoned exclusions | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 20 of 30, 14 of 20 | open |
+| Mutants caught | 26 of 30, 14 of 20 in control | 24 of 30, 17 of 20 | open |
 | Setup slack, slow corner, placed | at most 50 ps short | -3.3 ps, 5 endpoints | met |
 | Setup and hold after the clock tree | not negative | +5.8 ps, hold +9.6 ps | met |
 | Setup and hold after global routing | not negative | -35.9 ps, hold +10.0 ps | open |
@@ -66,7 +66,7 @@ Open (each with its figure in `signoff/pending` and `runs/`):
   cannot fit in the build machine's memory at this size.
 - Global routing overflows over the write stage's drain multiplexers and the
   writer, so detailed routing has not started (runs/global-route-trials.rst).
-- Ten mutants of the whole draw survive.
+- Six mutants of the whole draw survive, two short of the bar.
 - The store holds 51 rounds per client (255 words at five slots), short of 256
   words per client.
 - The calendar switch is not aligned to the FlexE overhead frame.
