@@ -116,6 +116,8 @@ module dorado_ofm_tb;
   longint  flow_den[CLIENTS];
   longint  flow_acc[CLIENTS];
   int      flow_extra[CLIENTS];
+  int      burst_width[CLIENTS];
+  int      lane_words[CLIENTS];
 
   bit   irq_cleared = 1'b0;
   bit   pool_peak_written = 1'b0;
@@ -157,6 +159,7 @@ module dorado_ofm_tb;
 
   // Whether a client may send one more word this cycle
   function automatic bit flow_can_send(int c);
+    if (lane_words[c] >= burst_width[c]) return 1'b0;
     if (flow_extra[c] > 0) return 1'b1;
     return flow_mode[c] == FLOW_RATE && flow_acc[c] >= flow_den[c];
   endfunction
@@ -177,12 +180,13 @@ module dorado_ofm_tb;
     logic [511:0] data;
     for (int c = 0; c < CLIENTS; c++) begin
       if (flow_mode[c] == FLOW_RATE) flow_acc[c] += flow_num[c];
+      lane_words[c] = 0;
     end
     total = 0;
     while (total < 8) begin
       count = 0;
       for (int c = 0; c < CLIENTS; c++)
-        if (flow_extra[c] > 0) candidates[count++] = c;
+        if (flow_extra[c] > 0 && lane_words[c] < burst_width[c]) candidates[count++] = c;
       if (count == 0)
         for (int c = 0; c < CLIENTS; c++)
           if (flow_can_send(c)) candidates[count++] = c;
@@ -190,6 +194,7 @@ module dorado_ofm_tb;
       pick = candidates[random_next() % count];
       if (flow_extra[pick] > 0) flow_extra[pick]--;
       else if (flow_mode[pick] == FLOW_RATE) flow_acc[pick] -= flow_den[pick];
+      lane_words[pick]++;
       lane_client[total] = pick;
       lane_seq[total] = model.sent[pick];
       model.word_sent(pick);
@@ -446,6 +451,7 @@ module dorado_ofm_tb;
     for (int c = 0; c < CLIENTS; c++) begin
       flow_mode[c] = FLOW_OFF;
       flow_extra[c] = 0;
+      burst_width[c] = 8;
     end
   endfunction
 
@@ -839,6 +845,14 @@ module dorado_ofm_tb;
     wait_shown_round(PERIOD_ROUNDS * (at_period + 6));
     if (model.lead_max[12] < REACH - 2)
       bench_error($sformatf("client 12 reached a lead of only %0d rounds", model.lead_max[12]));
+
+    // Three words a cycle leave client 12 one or two positions short of its reach bound right
+    // after most round steps, where the writer must take only the words that still fit
+    $display("[%0d] client 12 sends three words a cycle at its reach", model.cycle);
+    burst_width[12] = 3;
+    flow_extra[12] += 600;
+    while (flow_extra[12] > 0) @(posedge clk);
+    burst_width[12] = 8;
 
     $display("[%0d] client 1 beyond the rule and the reach", model.cycle);
     model.lossy[1] = 1'b1;
@@ -1409,6 +1423,7 @@ module dorado_ofm_tb;
       flow_den[c] = 1;
       flow_acc[c] = 0;
       flow_extra[c] = 0;
+      burst_width[c] = 8;
     end
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     set_pace(test_name == "peak" ? READY_HIGH : test_name == "pace" ? READY_RANDOM : READY_PATTERN);

@@ -18,6 +18,8 @@ package ofm_model_pkg;
   localparam int GRANT_TO_TX   = 11;
   localparam int MAX_PERIODS   = 1024;
   localparam int HISTORY       = 4096;
+  localparam int ROUND_LOG     = 8192;
+  localparam int WRITER_DELAY  = 3;
 
   // Error reporting
   int error_count = 0;
@@ -128,6 +130,8 @@ package ofm_model_pkg;
     int expect_seq[CLIENTS];
     bit synced[CLIENTS];
     int send_round[CLIENTS][HISTORY];
+    int send_cycle[CLIENTS][HISTORY];
+    int round_log[ROUND_LOG];
     int data_count[CLIENTS];
 
     // Scoreboard counts
@@ -332,6 +336,7 @@ package ofm_model_pkg;
     // Ingress bookkeeping
     function void word_sent(int c);
       send_round[c][sent[c] % HISTORY] = read_round();
+      send_cycle[c][sent[c] % HISTORY] = cycle;
       sent[c]++;
       if (writer_known[c]) begin
         writer_pending[c]++;
@@ -348,6 +353,7 @@ package ofm_model_pkg;
       logic [63:0] expected;
       int seq;
       int lead;
+      int writer_cycle;
       words_checked++;
       seq = int'(word[55:32]);
       if (synced[c]) begin
@@ -398,6 +404,15 @@ package ofm_model_pkg;
       if (lead > lead_max[c]) lead_max[c] = lead;
       if (lead > REACH + 1 || lead < LEAD_MIN - 1)
         bench_error($sformatf("client %0d word #%0d placed %0d rounds ahead of the read round", c, seq, lead));
+
+      // Check the reach against the round of the latest grant when the writer took the word.
+      // The writer decides three cycles after the bench drives the word, and a later grant
+      // would only loosen the bound.
+      writer_cycle = send_cycle[c][seq % HISTORY] + WRITER_DELAY;
+      if (writer_cycle >= 0 && cycle - writer_cycle < ROUND_LOG - 64 &&
+          round - round_log[writer_cycle % ROUND_LOG] > REACH)
+        bench_error($sformatf("client %0d word #%0d placed in round %0d, beyond the reach of read round %0d",
+                              c, seq, round, round_log[writer_cycle % ROUND_LOG]));
     endfunction
 
     // Position 1 of a period: control or idle block
@@ -532,6 +547,7 @@ package ofm_model_pkg;
         credit--;
       end
       if (tx_valid && tx_ready) credit++;
+      if (t >= 0) round_log[t % ROUND_LOG] = read_round();
     endfunction
 
   endclass
