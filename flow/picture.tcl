@@ -7,4 +7,6 @@ read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform_dir/lef/fakeram_256x64.lef
 read_def $::env(PICTURE_DEF)
 
-save_image -resolution 0.15 $::env(PICTURE_PNG)
+# Draw at 0.15 um a pixel unless told otherwise
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.15}]
+save_image -resolution $resolution $::env(PICTURE_PNG)
