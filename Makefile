@@ -18,7 +18,7 @@ include tools/tools.mk
 # A stage that fails leaves no output behind
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place cts groute route finish bench early check equivalence picture tools ci clean FORCE
+.PHONY: all synth floorplan place cts groute route eco finish bench early check equivalence picture picture-final tools ci clean FORCE
 all: place
 
 # Stamps
@@ -40,7 +40,8 @@ $(eval $(call stamp,place,$(FLOW_DIR)/4_scan.odb $(LAYOUT_COMMON) flow/place.tcl
 $(eval $(call stamp,cts,$(FLOW_DIR)/5_place.def $(LAYOUT_COMMON) flow/cts.tcl flow/report.tcl))
 $(eval $(call stamp,groute,$(FLOW_DIR)/6_cts.def $(LAYOUT_COMMON) flow/groute.tcl flow/report.tcl))
 $(eval $(call stamp,route,$(FLOW_DIR)/7_groute.def $(LAYOUT_COMMON) flow/route.tcl))
-$(eval $(call stamp,finish,$(FLOW_DIR)/8_route.def $(LAYOUT_COMMON) flow/finish.tcl flow/report.tcl))
+$(eval $(call stamp,eco,$(FLOW_DIR)/8_route.def $(LAYOUT_COMMON) flow/eco.tcl))
+$(eval $(call stamp,finish,$(FLOW_DIR)/8_eco.def $(LAYOUT_COMMON) flow/finish.tcl flow/report.tcl))
 $(eval $(call stamp,equivalence,$(FLOW_DIR)/5_place.v $(RTL_FILES) tools/equivalence.sh tools/drop_port.py))
 
 # Synthesis
@@ -89,14 +90,20 @@ $(FLOW_DIR)/7_groute.def: $(STAMP_DIR)/groute.hash
 	$(call layout_stage,groute)
 	@grep -E '^(Report|worst slack|tns)' $(FLOW_DIR)/groute.log
 
-# Detailed route and finish
+# Detailed route, timing repair and finish
 route: $(FLOW_DIR)/8_route.def
+eco: $(FLOW_DIR)/8_eco.def
 finish: $(FLOW_DIR)/9_final.def
 
 $(FLOW_DIR)/8_route.def: $(STAMP_DIR)/route.hash
 	@echo "Layout: detailed route on $(THREADS) threads"
 	$(call layout_stage,route)
 	@grep -E 'violations|Total wire length' $(FLOW_DIR)/route.log | tail -3
+
+$(FLOW_DIR)/8_eco.def: $(STAMP_DIR)/eco.hash
+	@echo "Layout: timing repair on the routed design"
+	$(call layout_stage,eco)
+	@grep -E '^(Eco|worst slack|tns)|violations' $(FLOW_DIR)/eco.log | tail -8
 
 $(FLOW_DIR)/9_final.def $(FLOW_DIR)/9_final.v: $(STAMP_DIR)/finish.hash
 	@echo "Layout: finish"
@@ -171,10 +178,37 @@ check: $(FLOW_DIR)/5_place.def
 	  || { grep -E '^(Check|  FAIL|Error)' $(FLOW_DIR)/check_place.log; exit 1; }
 	@grep -E '^(Check|  ok|  FAIL)' $(FLOW_DIR)/check_place.log
 
-# Picture of the placed design
+# Keep-out, pin sides, chains and threshold mix of the routed design
+.PHONY: check-final
+check-final: $(FLOW_DIR)/9_final.def
+	@echo "Check: routed design"
+	@CHECK_STAGE=final CHECK_DEF=$(FLOW_DIR)/9_final.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_final.log 2>&1 \
+	  || { grep -E '^(Check|  FAIL|Error)' $(FLOW_DIR)/check_final.log; exit 1; }
+	@grep -E '^(Check|  ok|  FAIL)' $(FLOW_DIR)/check_final.log
+	python3 scripts/check_keepout_wires.py --def $(FLOW_DIR)/9_final.def
+
+# Sign-off of the routed block
+# The block is flat, so there is no timing across a hierarchy to check. The
+# project's own checks follow the sign-off command: reset states in four-state
+# simulation, the scan shift of the routed netlist and the routed design's
+# keep-out, pin sides and threshold mix.
+.PHONY: signoff
+SIGNOFF_JOBS ?= 4
+signoff: gds
+	-signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	$(MAKE) reset-states
+	$(MAKE) scan-shift SCAN_SHIFT_NETLIST=$(FLOW_DIR)/9_final.v
+	$(MAKE) check-final
+	@python3 -c 'import json, sys; verdict = json.load(open("build/signoff/dorado_ofm/report.json"))["verdict"]; \
+	  print("Sign-off: verdict", verdict); sys.exit(verdict != "PASS")'
+
+# Pictures of the placed and the routed design
+PICTURE_RESOLUTION ?= 0.15
 picture: $(FLOW_DIR)/5_place.png
-$(FLOW_DIR)/5_place.png: $(FLOW_DIR)/5_place.def flow/picture.tcl
-	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+picture-final: $(FLOW_DIR)/9_final.png
+$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/picture.tcl
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 	@echo "Picture: $@"
 

@@ -177,7 +177,7 @@ foreach {row_name members} [list south $south north $north] {
   expect {$narrowest >= 14 * $dbu} [format "$row_name pin channels at least 14 um (narrowest %.3f)" [microns $narrowest]]
 }
 
-if {$stage eq "place"} {
+if {$stage in {place final}} {
 
   # Scan chains
   # A chain link may pass through buffers and inverters that repair added.
@@ -317,7 +317,7 @@ if {$stage eq "place"} {
   set slvt 0
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $name]} continue
+    if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
     incr cells
     if {[string match *_ASAP7_75t_SL $name]} {
       incr slvt

@@ -5,6 +5,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/dorado_ofm.v"
+def = "build/flow/9_final.def"
+gds = "build/flow/9_final.gds"
 
 # Modes
 [[mode]]
