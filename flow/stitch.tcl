@@ -60,45 +60,56 @@ for {set strip 0} {$strip < $strip_count} {incr strip} {
 lset chains $pclk_chain [serpentine [lindex $chains $pclk_chain]]
 
 # Keep synchronizer first stages off the chain ends
-# A flop whose data comes, through buffers at most, from a register of the
-# other clock is a first stage. Ending a chain there would put the port on an
+# A flop whose data cone reaches a register of the other clock is a first
+# stage or takes qualified data. Ending a chain there would put the port on an
 # unsynchronized crossing, so such a flop trades places with the one before it.
+# The cone is followed through logic of any kind, since a synchronizer's first
+# stage takes its input through the synchronous reset gate.
 proc first_stage {inst in_pclk} {
   global pclk_flops clk_flops
-  set net [[$inst findITerm D] getNet]
-  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
-    set source ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
+  set frontier [list [[$inst findITerm D] getNet]]
+  set seen {}
+  for {set depth 0} {$depth < 12 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      if {$net eq "NULL" || [dict exists $seen $net]} continue
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
         set source [$iterm getInst]
+        set name [$source getName]
+        if {[dict exists $pclk_flops $name] || [dict exists $clk_flops $name]} {
+          if {[dict exists $pclk_flops $name] != $in_pclk} {
+            return 1
+          }
+          continue
+        }
+        if {[[$source getMaster] isBlock]} continue
+        foreach input [$source getITerms] {
+          if {[$input isInputSignal]} {
+            lappend next [$input getNet]
+          }
+        }
       }
     }
-    if {$source eq ""} {
-      return 0
-    }
-    set name [$source getName]
-    if {[dict exists $pclk_flops $name] || [dict exists $clk_flops $name]} {
-      return [expr {[dict exists $pclk_flops $name] != $in_pclk}]
-    }
-    set inputs {}
-    foreach iterm [$source getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend inputs $iterm
-      }
-    }
-    if {[llength $inputs] != 1} {
-      return 0
-    }
-    set net [[lindex $inputs 0] getNet]
+    set frontier $next
   }
   return 0
 }
 for {set index 0} {$index < $chain_count} {incr index} {
   set chain [lindex $chains $index]
-  set position [expr {[llength $chain] - 1}]
-  while {$position > 0 && [first_stage [lindex $chain $position 0] [expr {$index == $pclk_chain}]]} {
-    set chain [lreplace $chain [expr {$position - 1}] $position [lindex $chain $position] [lindex $chain [expr {$position - 1}]]]
+  set last [expr {[llength $chain] - 1}]
+  set position $last
+  while {$position >= 0 && [first_stage [lindex $chain $position 0] [expr {$index == $pclk_chain}]]} {
     incr position -1
+  }
+  if {$position < 0} {
+    error "Stitch: chain $index has no flop that may end it"
+  }
+  if {$position != $last} {
+    set ending [lindex $chain $position]
+    set chain [concat [lreplace $chain $position $position] [list $ending]]
+    puts "Stitch: chain $index ends on [[lindex $ending 0] getName] instead of a synchronizer's first stage"
   }
   lset chains $index $chain
 }

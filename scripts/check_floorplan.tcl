@@ -209,26 +209,35 @@ if {$stage in {place final}} {
     return ""
   }
 
-  # The register that drives a net, through buffers and inverters
-  proc data_source {net} {
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
+  # A register of the other clock in the data cone of a flop, through logic of any kind
+  proc foreign_source {inst} {
+    set in_pclk [dict exists $::pclk_flops [$inst getName]]
+    set frontier [list [[$inst findITerm D] getNet]]
+    set seen {}
+    for {set depth 0} {$depth < 12 && [llength $frontier]} {incr depth} {
+      set next {}
+      foreach net $frontier {
+        if {$net eq "NULL" || [dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+          if {![$iterm isOutputSignal]} continue
+          set source [$iterm getInst]
+          set master_name [[$source getMaster] getName]
+          if {[regexp {^(SDF|DFF)} $master_name]} {
+            if {[dict exists $::pclk_flops [$source getName]] != $in_pclk} {
+              return [$source getName]
+            }
+            continue
+          }
+          if {[[$source getMaster] isBlock]} continue
+          foreach input [$source getITerms] {
+            if {[$input isInputSignal]} {
+              lappend next [$input getNet]
+            }
+          }
         }
       }
-      if {$driver eq ""} {
-        return ""
-      }
-      set master_name [[$driver getMaster] getName]
-      if {[string match SDF* $master_name] || [string match DFF* $master_name]} {
-        return [$driver getName]
-      }
-      if {![regexp {^(BUF|INV|HB|CKINV)} $master_name]} {
-        return ""
-      }
-      set net [[lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+      set frontier $next
     }
     return ""
   }
@@ -261,9 +270,8 @@ if {$stage in {place final}} {
     set expected [expr {$index == 15 ? "pclk" : "clk"}]
     if {[llength $flops]} {
       set last [$block findInst [lindex $flops end]]
-      set source [data_source [[$last findITerm D] getNet]]
-      set crossing [expr {$source ne "" && [dict exists $pclk_flops $source] != [dict exists $pclk_flops [$last getName]]}]
-      expect {!$crossing} "chain $index does not end on a synchronizer's first stage"
+      set source [foreign_source $last]
+      expect {$source eq ""} "chain $index does not end on a flop that takes data from the other clock[expr {$source ne "" ? " ([$last getName] from $source)" : ""}]"
     }
     expect {$ended && [llength $flops] > 0 && [dict keys $domains] eq $expected} \
       "chain $index runs from scan_in to scan_out through [llength $flops] $expected flops ([dict keys $domains])"
