@@ -71,6 +71,12 @@ scheme = "qualified"
 from = ["u_apb.hold_addr*", "u_apb.hold_write$*", "u_apb.hold_wdata*", "u_apb.return_rdata*", "u_apb.return_err$*"]
 reason = "held stable from before the request or acknowledge is raised until it is seen dropped on the far side"
 
+# Unused write data
+[[allow]]
+what = "unread_input"
+names = ["apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]"]
+reason = "no register has a writable field in bits 26 to 30 (the interface description's register map), so these write-data bits are never stored"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
