@@ -407,16 +407,41 @@ global routing and raised the wire demand, so it was not kept. The engine
 keeps its tables for two periods on both the writer's and the read side.
 ``CLIENTS`` of 12 saved 14% of the cells at the first synthesis, which leaves
 the design near three times the plan, so ``CLIENTS`` stays at 16, the count
-that the requirements and the review cases use. The write stage's drain is
-also where global routing overflows, and it is to be restructured, with a
-new pool derivation, before the outline is frozen.
+that the requirements and the review cases use. The write stage's drain also
+carries most of the wire demand west of the sensor keep-out.
+
+RTL freeze
+----------
+
+The RTL is frozen as of this revision. The die outline is sized by the
+floorplan for 52% utilization of the synthesized cells, with every flop at
+its scan twin's size, and the 16 banks, at an aspect ratio of 1.4:1:
+
+=============== ==================== ================
+Outline         Width x height (um)  Area (um2)
+=============== ==================== ================
+die             399.168 x 285.120    113,810.8
+core            394.848 x 280.800    110,873.3
+=============== ==================== ================
+
+A later change to the RTL needs a reason from a report, a review or a failing
+test. The size in the Size section is such a reason: a drain with fewer
+wires and a new pool derivation would change the outline, which is then
+derived again in the same way.
 
 Open items
 ----------
 
 * The design synthesizes to 291,422 cells. The limits name 100,000 and
-  allow 1.5 times that (see Size). Global routing overflows over the write
-  stage's drain, so the outline is not yet frozen.
+  allow 1.5 times that (see Size).
+* Each reset is asserted asynchronously through its synchronizer's clear, as
+  Reset and clock domains describes, and the flops that it drives take it
+  synchronously, because the kit's scan flops have no asynchronous reset.
+  While the reset is asserted, the raw reset therefore reaches those flops'
+  data inputs through the synchronizers' clear-to-output arcs, which the
+  sign-off's reset crossing scheme does not allow. A synchronizer that
+  samples the reset on the clock instead fails the testbench's short-reset
+  and output checks of the reset runs.
 
 * The store gives each client 51 rounds of its positions: 255 words for a
   client of five slots and 51 words for a client of one slot, against the 256

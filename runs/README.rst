@@ -21,9 +21,14 @@ per-lane search           global route  -97.2      -702.0    +0.9   35,161   -- 
 per-client steps back     global route  +5.1       0         +10.0  21,016   --    52,971        global-route-trials.rst
 lower layer adjustments   global route  +28.9      0         +10.0  138      --    53,032        global-route-trials.rst
 lost-slot fix             global route  -35.9      -191.7    +10.0  6,375    --    54,331        global-route-trials.rst
+bank register strips      global route  +5.8       0         +10.0  10,876   --    --            first-full-pass.rst
+strips, density 0.54      routed        -13.1      -16.1     +3.5   277      0     53,224        first-full-pass.rst
+routed-design repair      routed repair +16.1      0         +10.0  277      0     --            first-full-pass.rst
 ========================= ============= ========== ========= ====== ======== ===== ============= ======================
 
 The synthesis area includes the 16 banks (11,236 um2); the placement area is
 standard cells alone. Hold is at the fast corner, from the clock tree on.
-Overflow counts gcell edges over capacity after global routing. DRC comes
-with detailed routing, which has not run yet.
+Overflow counts gcell edges over capacity after global routing. DRC counts
+the router's own violations after detailed routing. The routed rows time the
+flow's extraction with the kit's typical rules; the sign-off figures are in
+the record of the first full pass.

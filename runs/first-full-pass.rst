@@ -1,0 +1,117 @@
+First full pass
+===============
+
+This pass took the RTL of commit e0f3175 from synthesis to GDS on 8 threads
+and through the sign-off command. The flow scripts are those of the commit
+that adds this record.
+
+Congestion
+----------
+
+Global routing of commit 2a938e8 overflowed by 6,375 gcell edges, and the
+router estimated 6.0% of the die above what detailed routing can fill. The
+overflow lay in a column at 80 to 120 um from the west edge, along the pin
+edges of banks 1, 2, 9 and 10 and above the write stage's drain logic.
+
+The guides of that run showed about 145 wires per 10 um of height crossing
+banks 1 and 2 on M6, the only horizontal layer over a bank. Most of them
+were read-data nets of banks 0 and 1. The placer had put each bank's
+read-capture flops next to the read path, up to 200 um from their bank
+(bank 1's at x 178 to 224 um, y 183 to 230 um), and spread its write-data
+flops from y 7 to 208 um, so every bank pin had a long net that crossed the
+bank rows. The frame buffer captures a read next to its bank by design.
+
+Each bank's 140 address, enable, write-data and read-capture flops and its two
+clock gates now go in a 6 um strip in front of the bank's pin edge (an
+inclusive region). That took 6% off the global-route wire demand and moved
+the setup slack at global routing from -35.9 to +5.8 ps. The remaining
+overflow sat where the drain's cells packed to the placement target, so the
+target came down to 0.54, close to the 50% that the cells fill on average.
+With the upper layers given 90% of their tracks, since they reach no cell
+pin, 277 gcell edges were left over by one to three tracks each.
+
+The router's routability check routes a copy of the design and judged this
+global route clean (a first detailed pass with 15,711 violations, 0.1 a net
+where they lie). Detailed routing was started on that judgement, against the
+flow's earlier rule of no overflow at all, and the route stage now takes
+overflow only where the check predicts a clean route. It converged in six
+iterations to no violations in 71 s.
+
+Trials on the placement of commit 2a938e8 and after, on 4 to 7 threads (a run
+repeats exactly at 7 and 8 threads):
+
+==================================== ========= ================ ========== ======== =========
+Placement                            Density   Layer adjustment Overflow   Die over Setup at
+                                               M2/M3/M4/M5-M7   (edges)    capacity GR (ps)
+==================================== ========= ================ ========== ======== =========
+as 2a938e8                           0.58      0.5/0.4/0.2/0.2  6,375      6.0%     -35.9
+same, 200 congestion iterations      0.58      0.5/0.4/0.2/0.2  5,813      6.0%     --
+same, lower adjustments              0.58      0.4/0.3/0.15/0.1 56         9.4%     +8.1
+bank halos 3 um, channels at 40%     0.58      0.5/0.4/0.2/0.2  27,325     9.0%     +5.9
+bank halos 6 um, channels at 40%     0.58      0.5/0.4/0.2/0.2  28,514     9.9%     -136.8
+placer given the adjustments         0.58      0.5/0.4/0.2/0.2  13,226     8.9%     -133.6
+same, stronger cell inflation        0.58      0.5/0.4/0.2/0.2  15,323     8.3%     -453.3
+bank strips                          0.58      0.5/0.4/0.2/0.2  10,876     4.1%     +5.8
+bank strips                          0.58      0.5/0.4/0.2/0.1  3,075      5.7%     +8.2
+bank strips, drain cells padded      0.58      0.5/0.4/0.2/0.1  4,556      5.9%     -8.6
+bank strips                          0.58      0.4/0.3/0.15/0.1 911        6.5%     +7.8
+bank strips                          0.52      0.4/0.3/0.15/0.1 1,369      7.7%     +15.1
+**bank strips**                      **0.54**  0.4/0.3/0.15/0.1 **277**    6.1%     +2.0
+bank strips                          0.62      0.4/0.3/0.15/0.1 1,339      7.9%     +13.7
+==================================== ========= ================ ========== ======== =========
+
+Halos and low-density channels between the banks pushed the drain's logic
+further into the middle of the die, where the sensor keep-out blocks M1 to
+M4, and congestion rose there. Padding the 83,000 cells of the write stage's
+logic by a site on each side and letting the placer inflate cells both added
+wire. The write stage's flops fenced into a central box missed the clock by
+645 ps at placement, since the writer sits at the west edge, and that run was
+stopped.
+
+Routing and repair
+------------------
+
+=========================== ========= ========= ========== ========= ==========
+Stage                       Cells     Setup     Hold       Overflow  Router
+                            (no fill) (ps)      (ps)       (edges)   violations
+=========================== ========= ========= ========== ========= ==========
+placement                   339,531   -105.9    --         --        --
+clock tree                  370,833   +16.7     +9.9       --        --
+global route                375,877   +2.0      +10.0      277       --
+detailed route              375,877   -13.1     +3.5       --        0
+routed-design repair        380,663   +16.1     +10.0      --        0
+=========================== ========= ========= ========== ========= ==========
+
+Setup is at the slow corner and hold at the fast one. Placement and global
+routing time estimated wires; the two routed rows time the flow's own
+extraction with the kit's typical rules at both corners. Placement misses by
+105.9 ps on one read-path endpoint that the repairs at the clock tree close.
+After detailed routing, three endpoints missed setup by up to 13.1 ps (a
+write-data flop of bank 2 and two writer position flops). The repair stage
+resized 67 cells in its first round, bought hold at 48 endpoints with 4,786
+buffers against a 10 ps margin, and routed the changed nets again with no
+violation and no antenna fault. Wire length is 4.25 m with 5.1 million vias.
+
+Detailed routing took 71 s on 8 threads and peaked at 7.9 GB; the repair
+stage took about 3 minutes.
+
+Scan chain ends
+---------------
+
+The sign-off's crossing check found scan chain 7 of this layout ending on the
+first stage of the APB request synchronizer, so that ``scan_out[7]`` read an
+unsynchronized crossing. The stitch looked for first stages through buffers
+only, and the synchronizer's input passes its synchronous reset gate. The
+stitch and the floorplan check now follow the data cone through logic of any
+kind. On this layout the check fails on chains 7, 8 and 15 (the request
+synchronizer's first stage, and two flops that take qualified data from the
+other clock).
+
+Rebuilt with that stitch (the flow of commit 0cef10b), the chains end on the
+request synchronizer's second stage, an engine register and an APB address
+flop. The rebuild placed a little differently: global routing left 887 gcell
+edges over capacity, the routability check again predicted a clean route,
+detailed routing closed with no violation in 50 s, and the repair stage
+reached +18.4 ps setup and +10.2 ps hold with 3,776 hold buffers. The
+floorplan check and the keep-out wire check pass on it. The sign-off command
+has not been run on this layout.
