@@ -115,3 +115,82 @@ detailed routing closed with no violation in 50 s, and the repair stage
 reached +18.4 ps setup and +10.2 ps hold with 3,776 hold buffers. The
 floorplan check and the keep-out wire check pass on it. The sign-off command
 has not been run on this layout.
+
+Sign-off
+--------
+
+The sign-off command was run group by group with its own output folder for
+each, since a whole run at this size does not fit in the build machine's
+48 GB: each timing corner alone took 8 to 13 GB and about 20 minutes on one
+core, and the checks that read the routed netlist into their own process
+needed more than 26 GB. The timing and logic groups judged the layout of
+commit c6a1a86 after the routed-design repair, and the layout group judged
+the rebuild with the chain-end fix.
+
+Timing (``--only timing``, 2 hours):
+
+===================== ============ =========== =================================================
+Mode, corner          Setup (ps)   Hold (ps)   Worst setup path
+===================== ============ =========== =================================================
+``func``, slow        +19.8        +23.7       writer error term to position register, client 5
+``func``, typical     +228.0       +17.1
+``func``, fast        +276.9       +9.4        hold: bank 6 write data to read capture
+``shift``, slow       +592.5       +23.7
+``shift``, typical    +855.1       +17.1
+``shift``, fast       +889.9       +9.4
+===================== ============ =========== =================================================
+
+The next worst setup paths run from the write stage's picks to bank 5's write
+data (+21.1 ps) and from the engine's tables to the writer (+22.5 ps). Report
+lines::
+
+    PASS  sdc          21 of 21 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  corners      11 of 11 items passed
+    FAIL  slack        42 of 43 items passed
+            fail pending/*: nothing fails under the pending row dorado_ofm:slack: remove the row
+    FAIL  electrical   12 of 13 items passed
+            fail port_buffers: 46 ports meet logic with no buffer or pad between: apb_addr[0], ...
+
+Every slack item passed; the one failure is the open item that said timing
+missed, which has been removed. The placement does not buffer the ports.
+
+Logic (``--only logic``)::
+
+    OPEN  size         1 of 2 items passed
+            fail cells: 2.8886e+05 cells (at most 1.5e+05), buffers and ties aside
+    PASS  equiv        6 of 6 items passed
+    FAIL  crossings    4 of 6 items passed
+            fail reset/rst_n: presetn to u_apb.read_data[0]: stage 1 of 2 (u_apb.read_data[0]) must
+                 feed one flip-flop of its own clock and nothing else, ... and 9318 more
+            fail synchroniser/u_apb.request$*: ... first_stage ... feeds scan_out[7], ...second_stage
+    FAIL  structure    5 of 6 items passed
+            fail unread_input: 5 unread inputs not listed: apb_wdata[26], ... apb_wdata[30]
+    ERROR rtl          read_verilog: yosys exited with -9
+
+The unread inputs are write-data bits that no register stores; listed with
+that reason, structure passed 7 of 7 in a second run. The ``rtl`` check ran out
+of memory twice, at 14 and at 26 GB, and has no verdict. The reset crossing
+is explained in the specification's open items.
+
+Layout (``--only layout``, on the rebuild with the chain-end fix)::
+
+    N/A   antenna      the kit has no antenna rules
+    ERROR power        0 of 1 items passed
+            error run: make had not finished after 60 minutes; see activity/compile.log
+    ERROR ir           0 of 1 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  macros       7 of 7 items passed
+
+Power and drop need the workload's activity from a gate-level build of the
+routed netlist, which did not finish in the check's 60 minutes. The routing
+check had run 30 minutes on one core at 13 GB when the session ended and has
+no verdict.
+
+Not run to a verdict: the timing group's clock check, whose audit of the
+first corner had run 30 minutes when the group was stopped to free memory
+for CI; gate simulation of the bench on the synthesized and routed netlists;
+DRC and LVS of the GDS; and the project checks of a whole run.

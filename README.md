@@ -7,21 +7,28 @@ justifies each client into its FlexE calendar slots by GMP, and hands eight
 66-bit blocks to the FlexE shim. It is one flat ASAP7 block, `dorado_ofm`, at
 1.0 GHz, with an APB register file on its own clock.
 
-![Placed design with its clock tree](doc/images/clock_tree.png)
+![Routed design](doc/images/routed.png)
 
-The placed design with its clock tree: banks in two rows of MY/R0 pairs along
-the north and south edges, the sensor keep-out 40% in from the west edge,
-ingress pins west, FlexE output east, APB, scan, clocks and resets south.
+The routed design: banks in two rows of MY/R0 pairs along the north and south
+edges, the sensor keep-out 40% in from the west edge, ingress pins west,
+FlexE output east, APB, scan, clocks and resets south, and the M8 and M9
+supply mesh over all. The dense wiring west of the centre is the write
+stage's drain into the 16 banks.
 
-**Status: not signed off.** The design has been taken through the clock tree
-and global routing. Global routing still overflows, so detailed routing, GDS
-and the full sign-off have not run.
+**Status: not signed off.** The block has been taken from RTL to GDS, with
+detailed routing free of violations and setup and hold repaired on the
+routed design. The sign-off command was run group by group on that layout,
+since a whole run does not fit in the build machine's 48 GB at this size.
+Timing at every mode and corner, constraints, equivalence, structure, placement, macros and the supply grid pass; the size, the reset
+crossing and the mutant score fail and are listed, and some checks ran out
+of memory or time (below).
 
 ## Targets and results
 
-Bench, coverage and mutant figures come from the twelve runs of commit 2e21a6a on the RTL of
-commit e0f3175. Synthesis, placement, clock tree and global-route figures
-come from the flow of commit 2a938e8 on that RTL (runs/global-route-trials.rst).
+Bench, coverage and mutant figures come from the twelve runs of commit 62ed3b3
+on the RTL of commit e0f3175, the RTL that is now frozen. Layout figures come
+from the flow of commit c6a1a86 on that RTL (runs/first-full-pass.rst), and
+the timing and logic sign-off figures from the command run on that layout, group by group. The layout sign-off group judged the rebuild with the chain-end fix of commit 0cef10b, which is also the layout in the picture.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -31,18 +38,33 @@ come from the flow of commit 2a938e8 on that RTL (runs/global-route-trials.rst).
 | No word lost, calendar switch in traffic | no loss | no loss (`switch`, `stop`) | met |
 | Write pool within the ingress rule | no drop | peak 72 of 80, no drop (`aligned`) | met |
 | Line and branch coverage | 90% | every item passes, four reasoned exclusions | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 24 of 30, 17 of 20 | open |
-| Setup slack, slow corner, placed | at most 50 ps short | -3.3 ps, 5 endpoints | met |
-| Setup and hold after the clock tree | not negative | +5.8 ps, hold +9.6 ps | met |
-| Setup and hold after global routing | not negative | -35.9 ps, hold +10.0 ps | open |
-| Global-route overflow | none | 6,375 gcell edges | open |
-| Cells | 100,000, at most 150,000 | 291,422 synthesized | open |
-| SLVT share | at most 32% | 3.9% placed, 15.6% synthesized | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20 | open |
+| Cells | 100,000, at most 150,000 | 288,860 synthesized, buffers and ties aside | open |
+| Global-route overflow | none | 277 gcell edges, one to three tracks each (887 after the chain-end fix); routability check clean | open |
+| Detailed routing | no violation, no antenna fault | 0 and 0 | met |
+| Setup and hold, flow's extraction | not negative | +16.1 ps, +10.0 ps after the routed-design repair | met |
+| Sign-off timing, every mode and corner | not negative | setup +19.8 ps (`func`, slow), hold +9.4 ps (fast); every mode and corner passes | met |
+| Slew, capacitance, fanout, port buffers | sign-off | limits pass; 46 ports, the APB's among them, meet logic with no buffer | open |
+| Constraints, exceptions, constrained paths | sign-off | pass | met |
+| Routed netlist equal to the synthesized one | sign-off | pass | met |
+| Structure of the routed netlist | sign-off | pass, five unread write-data bits listed | met |
+| Clock-domain crossings | sign-off | reset scheme fails; one chain ended on a first stage (fixed in the flow) | open |
+| Layout checks: placement, macros, grid | sign-off | pass (rebuild with the chain-end fix) | met |
+| Layout checks: routing, power, drop | sign-off | no verdict: the power workload's gate-level build ran past its 60-minute limit, and the routing check was stopped unfinished | open |
+| RTL against the routed netlist, gate simulation, DRC, LVS | sign-off | not run to a verdict (memory and time) | open |
+| SLVT share | at most 32% | 11.1% routed | met |
 | Utilization at the floorplan, aspect | 52%, 1.4:1 | 51.7%, 399.168 x 285.120 um | met |
-| Keep-out, pins by edge, bank rows, 16 chains | floorplan rules | floorplan check passes | met |
+| Keep-out, pins by edge, bank rows, 16 chains | floorplan rules | the floorplan check passes on the placed and routed design | met |
 | Control outputs after reset | never unknown | none unknown (`make reset-states`) | met |
-| Scan chains flush in shift | every bit at every output | 16 chains pass (`make scan-shift`) | met |
-| Routing, IR drop, DRC, LVS, full sign-off | sign-off | not run | open |
+| Scan chains flush in shift | every bit at every output | 16 chains pass on the routed netlist (`make scan-shift`) | met |
+
+## RTL freeze
+
+The RTL is frozen at commit e0f3175. The die outline is 399.168 x 285.120 um
+(113,810.8 um2), with a core of 394.848 x 280.800 um, which 52% utilization
+of the synthesized cells, flops at their scan size, and banks gives at
+1.4:1. The specification's RTL freeze section gives the rule for later
+changes.
 
 ## Closed and open
 
@@ -50,27 +72,38 @@ Closed in this state:
 
 - Full-size RTL of every unit, with the top-level testbench and its reference
   model (doc/specification.rst gives the behaviour, doc/interface.rst the
-  ports and registers); all twelve runs pass, among them a pool pile-up beyond
-  the ingress rule and a switch that removes a stopped client's slots late in
-  a period.
-- Constraints for the `func` and `shift` modes, the flow through global
-  routing with scan chains stitched by location, equivalence of the placed
-  netlist with the RTL, the early sign-off of the placed design, coverage in
-  CI, and the own checks of reset states, scan shift and the floorplan.
+  ports and registers); all twelve runs pass.
+- Constraints for the `func` and `shift` modes and the flow from synthesis to
+  GDS: scan chains stitched by location, a clock tree with the banks hung at
+  leaf depth, each bank's registers in a strip at its pins, global routing
+  judged by the router's routability check, detailed routing with no
+  violation, a scripted setup and hold repair on the routed design, fill, and
+  a GDS merged with the kit's cells.
+- Equivalence of the placed netlist with the RTL, the early sign-off of the
+  placed design, coverage in CI, and the own checks of reset states, scan
+  shift and the floorplan on the placed and the routed design, and of routed
+  wires over the keep-out.
 
 Open (each with its figure in `signoff/pending` and `runs/`):
 
 - The design is 2.9 times the planned cell count; the write stage's drain,
   the writer's search and the GMP engine's tables are the cause (the
-  specification's Size section, runs/size-reduction.rst). The full sign-off
-  cannot fit in the build machine's memory at this size.
-- Global routing overflows over the write stage's drain multiplexers and the
-  writer, so detailed routing has not started (runs/global-route-trials.rst).
-- Six mutants of the whole draw survive, two short of the bar.
+  specification's Size section, runs/size-reduction.rst). At this size a
+  whole sign-off run does not fit in 48 GB; the groups were run one at a time
+  and some of their checks still ran out of memory.
+- The reset synchronizers assert asynchronously, as the specification asks,
+  and the flops they drive take the reset synchronously, since the kit's scan
+  flops have no asynchronous reset. The raw reset therefore reaches those
+  flops' data inputs through the synchronizers' clear while it is asserted,
+  which the crossing check's reset scheme does not allow.
+- Global routing leaves 277 gcell edges over capacity; detailed routing
+  closes regardless.
+- Five mutants of the whole draw survive, one short of the bar.
 - The store holds 51 rounds per client (255 words at five slots), short of 256
   words per client.
 - The calendar switch is not aligned to the FlexE overhead frame.
-- `make ci` takes about 30 minutes, above the 20 aimed at.
+- `make ci` takes about 26 minutes on a clean checkout (commit a99c0dc), above the 20 aimed at; it passed on commit 54e83ca.
+- The timing group's clock check, gate simulation, the `rtl` check, routing, power, drop, DRC and LVS have no sign-off verdict yet (memory and time), and the port buffers fail the electrical check.
 
 ## Building
 
@@ -85,14 +118,16 @@ versions and which step each runs are listed in `tools/README.rst`.
 | `make synth` | synthesis to `build/synth/dorado_ofm.v` |
 | `make place` | floorplan, power grid, scan, placement, one database per stage in `build/flow/` |
 | `make cts`, `make groute` | clock tree, global route |
-| `make route`, `make finish`, `make gds` | detailed route, fill and extraction, GDS |
+| `make route`, `make eco`, `make finish`, `make gds` | fill and detailed route, setup and hold repair on the routed design, extraction, GDS |
+| `make signoff` | the GDS, then `signoff run signoff/dorado_ofm.toml` and the project's own checks (reset states, scan shift of the routed netlist, routed-design checks); passes only on SIGNOFF PASS. The block is flat, so there is no timing across a hierarchy to check |
+| `make check-final` | floorplan, scan and threshold targets of the routed design, and no M1 to M4 wire over the keep-out |
 | `make equivalence` | placed netlist against the RTL |
 | `make early` | `signoff run signoff/dorado_ofm.toml --early` on the placed DEF |
 | `make check` | floorplan and scan targets of the placed design |
 | `make reset-states` | four-state simulation: no control output unknown after each reset |
 | `make scan-shift` | flushes every scan chain of the placed netlist in shift mode |
 | `make bench` | the testbench runs in Verilator |
-| `make picture` | PNG of the placed design |
+| `make picture`, `make picture-final` | PNG of the placed or the routed design |
 
 A stage reruns only when the content of one of its inputs changes. `build/`
 may be a link to a folder elsewhere.
