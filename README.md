@@ -54,9 +54,9 @@ the timing and logic sign-off figures from the command run on that layout, group
 | RTL against the routed netlist, gate simulation, DRC, LVS | sign-off | not run to a verdict (memory and time) | open |
 | SLVT share | at most 32% | 11.1% routed | met |
 | Utilization at the floorplan, aspect | 52%, 1.4:1 | 51.7%, 399.168 x 285.120 um | met |
-| Keep-out, pins by edge, bank rows, 16 chains | floorplan rules | the floorplan check passes on the placed and routed design | met |
+| Keep-out, pins by edge, bank rows, 16 chains | floorplan rules | the floorplan check passes on the placed design (CI) and the routed rebuild | met |
 | Control outputs after reset | never unknown | none unknown (`make reset-states`) | met |
-| Scan chains flush in shift | every bit at every output | 16 chains pass on the routed netlist (`make scan-shift`) | met |
+| Scan chains flush in shift | every bit at every output | 16 chains pass on the placed netlist in CI and on the routed netlist of commit c6a1a86 (`make scan-shift`) | met |
 
 ## RTL freeze
 
