@@ -425,24 +425,30 @@ core            394.848 x 280.800    110,873.3
 =============== ==================== ================
 
 A later change to the RTL needs a reason from a report, a review or a failing
-test. The size in the Size section is such a reason: a drain with fewer
-wires and a new pool derivation would change the outline, which is then
-derived again in the same way.
+test. The floorplan keeps this outline for later netlists. The size in the
+Size section is such a reason: a drain with fewer wires and a new pool
+derivation would change the outline, which is then derived again in the same
+way.
+
+Changes since the freeze:
+
+============================ ===================================================
+Change                       Reason
+============================ ===================================================
+``ofm_reset_sync``: the      The crossing check of the first routed netlist
+scan bypass written as two   found the raw resets at the data inputs of 9,572
+kept terms, with the same    registers past the synchronizers in ``func``.
+function                     The layout's repairs had rebuilt the bypass choice
+                             into the logic behind it, where case analysis on
+                             ``scan_mode`` no longer cuts the raw reset. The
+                             kept terms give the layout fixed gates to hold.
+============================ ===================================================
 
 Open items
 ----------
 
 * The design synthesizes to 291,422 cells. The limits name 100,000 and
   allow 1.5 times that (see Size).
-* Each reset is asserted asynchronously through its synchronizer's clear, as
-  Reset and clock domains describes, and the flops that it drives take it
-  synchronously, because the kit's scan flops have no asynchronous reset.
-  While the reset is asserted, the raw reset therefore reaches those flops'
-  data inputs through the synchronizers' clear-to-output arcs, which the
-  sign-off's reset crossing scheme does not allow. A synchronizer that
-  samples the reset on the clock instead fails the testbench's short-reset
-  and output checks of the reset runs.
-
 * The store gives each client 51 rounds of its positions: 255 words for a
   client of five slots and 51 words for a client of one slot, against the 256
   words per client asked for at 16 clients. No bank map of 16 single-port

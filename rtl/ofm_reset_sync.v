@@ -20,7 +20,13 @@ module ofm_reset_sync (
       second_stage <= first_stage;
     end
 
-  // Bypass the flops in test mode so that the tester drives reset directly
-  assign reset = scan_mode ? !rst_n : !second_stage;
+  // Bypass the flops in test mode so that the tester drives reset directly.
+  // The choice is written as two kept terms, so that the layout can hold the
+  // gates of the raw reset as they are: where its repair rebuilt the choice
+  // into the logic behind, the raw reset reached the data inputs of the
+  // registers past the synchronizer even with scan_mode held at 0.
+  (* keep *) wire test_reset = scan_mode & !rst_n;
+  (* keep *) wire func_reset = !scan_mode & !second_stage;
+  assign reset = test_reset | func_reset;
 
 endmodule
