@@ -43,6 +43,15 @@ set core_height [expr {round(($die_height - 2 * $margin) / $grid) * $grid}]
 set die_height [expr {$core_height + 2 * $margin}]
 set die_width [expr {round($aspect * $die_height / $site_width) * $site_width}]
 set core_width [expr {$die_width - 2 * $margin}]
+puts [format "Floorplan: derived die %.3f x %.3f um" $die_width $die_height]
+
+# Take the frozen outline
+# The RTL freeze fixed the die that this derivation gave for the netlist of
+# that time, and later netlists keep it.
+set die_width 399.168
+set die_height 285.120
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
 puts [format "Floorplan: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.3f" \
   $die_width $die_height $core_width $core_height \
   [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -60,6 +60,47 @@ set density 0.54
 global_placement -density $density
 source flow/stitch.tcl
 
+# Port buffers
+# Every input and output meets a buffer of its own, which sign-off asks of a
+# block's ports. buffer_ports leaves out the resets and the ports that case
+# analysis holds, so these get theirs by hand, and the repairs below then
+# build scan_en's tree behind its buffer.
+buffer_ports -inputs -outputs
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+proc unbuffered_ports {block clock_ports} {
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set cells {}
+    foreach iterm [$net getITerms] {
+      lappend cells [[[$iterm getInst] getMaster] getName]
+    }
+    if {[llength $cells] > 1 || ([llength $cells] == 1 && ![string match BUF* [lindex $cells 0]])} {
+      lappend ports $bterm
+    }
+  }
+  return $ports
+}
+foreach bterm [unbuffered_ports $block $clock_ports] {
+  if {[$bterm getIoType] ne "INPUT"} {
+    error "Place: output [$bterm getName] has no buffer of its own"
+  }
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name port_buffer
+  puts "Place: buffer put on [$bterm getName]"
+}
+set unbuffered [unbuffered_ports $block $clock_ports]
+if {[llength $unbuffered] > 0} {
+  error "Place: [llength $unbuffered] ports have no buffer of their own"
+}
+
 # Place for timing and routability
 global_placement -timing_driven -routability_driven -incremental -density $density
 
