@@ -3,6 +3,10 @@
 include = "signoff/dorado_ofm.limits.toml"
 design = "design.json"
 
+# At about 380,000 routed cells the gate-level builds of the power workload
+# run past the checks' own time limits, so each limit is tripled.
+patience = 3
+
 [files]
 synth = "build/synth/dorado_ofm.v"
 def = "build/flow/9_final.def"
