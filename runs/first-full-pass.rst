@@ -116,6 +116,48 @@ reached +18.4 ps setup and +10.2 ps hold with 3,776 hold buffers. The
 floorplan check and the keep-out wire check pass on it. The sign-off command
 has not been run on this layout.
 
+Reset bypass and port buffers
+-----------------------------
+
+The crossing check of the first routed netlist (below) found the raw resets
+at the data inputs of 9,572 registers past the synchronizers in ``func``.
+A trace in the static timing analyzer on that netlist, with ``scan_mode``
+held at 0 and the synchronizer flops' clear-to-output arcs disabled, found
+9,514 register data inputs behind ``rst_n`` and 41 behind ``presetn``; on the
+synthesized netlist it found none. The layout's repairs had rebuilt the
+synchronizers' scan bypass choice into the logic behind it (an ``OA222``
+with the consensus term, and ``rst_n`` read by gates past the choice), where
+case analysis no longer cuts the raw reset. The bypass is now written as two
+kept terms with the same function (commit a8e3479), and the setup stage
+holds their six gates with dont_touch. The same trace finds no register data
+input on the rebuilt placement or the routed netlist.
+
+The placement now buffers every port after the chain stitch (commit
+1ada278); the resets and the two ports that case analysis holds get their
+buffers by hand, and the step stops if a port still meets logic directly.
+The floorplan keeps the outline of the RTL freeze; the new netlist alone
+would have given 396.144 x 282.960 um, and fills the frozen core to 51.4%.
+
+The rebuild on the flow of commit 63f57eb, 8 threads:
+
+=========================== ========= ========= ========== ========= ==========
+Stage                       Cells     Setup     Hold       Overflow  Router
+                            (no fill) (ps)      (ps)       (edges)   violations
+=========================== ========= ========= ========== ========= ==========
+placement                   339,022   +4.8      --         --        --
+clock tree                  368,844   +2.7      +8.0       --        --
+global route                379,348   +4.9      +10.0      779       --
+detailed route              --        -15.1     +5.7       --        0
+routed-design repair        384,229   +16.3     +10.2      --        0
+=========================== ========= ========= ========== ========= ==========
+
+Global routing left 779 gcell edges over by 786 tracks, and the routability
+check again predicted a clean route. Detailed routing closed with no
+violation in 45 s; the repair stage added 4,881 hold buffers. The router
+notes four spacing markers on M4 among cells, fill and blockages that it
+does not count as violations. The floorplan, keep-out wire and scan shift
+checks pass on the routed netlist.
+
 Sign-off
 --------
 
