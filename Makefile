@@ -18,7 +18,7 @@ include tools/tools.mk
 # A stage that fails leaves no output behind
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place cts groute route eco finish bench early check equivalence picture picture-final tools ci clean FORCE
+.PHONY: all synth floorplan place cts groute route eco finish bench bench-open early check equivalence picture picture-final tools ci clean FORCE
 all: place
 
 # Stamps
@@ -132,6 +132,10 @@ $(EQUIV_DIR)/pass: $(STAMP_DIR)/equivalence.hash $(SYNTH_NETLIST)
 # Testbench in Verilator
 bench:
 	python3 scripts/run_bench.py --build $(FLOW_DIR)/bench --threads $(THREADS)
+
+# Runs that fail on the frozen RTL, each an open item
+bench-open:
+	python3 scripts/run_bench.py --build $(FLOW_DIR)/bench --threads $(THREADS) --runs "+test=aligned_full"
 
 # Reset states in four-state simulation
 # Set RESET_STATES_RTL to run the check on another copy of the RTL.

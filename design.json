@@ -60,6 +60,7 @@
       "+test=reach",
       "+test=aligned",
       "+test=pileup",
+      "+test=busy",
       "+test=stop",
       "+test=pace +seed=1",
       "+test=pace +seed=2",

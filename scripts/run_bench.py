@@ -22,6 +22,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--runs", nargs="+", help="plusargs of each run, in place of the design's list")
     options = parser.parse_args()
 
     design = json.load(open("design.json"))
@@ -54,7 +55,7 @@ def main():
     # Run
     passed = 0
     failed = 0
-    for plusargs in bench["plusargs"]:
+    for plusargs in options.runs or bench["plusargs"]:
         name = plusargs.replace("+", "").replace(" ", ",")
         command = [os.path.join(options.build, "bench")] + plusargs.split() + [f"+period_ns={period_ns}"]
         started = time.time()

@@ -877,6 +877,9 @@ module dorado_ofm_tb;
   // Within the rule (pileup 0): 16 clients lined up on four banks with leads three rounds apart.
   // Beyond the rule (pileup 1): 16 clients lined up on one bank with leads 15 rounds apart, so
   // that 80 words meet on bank 0 and the pool must fill, drop words and restart their clients.
+  // Clients of the aligned test send this many words per period, or 318 in aligned_full
+  int aligned_rate = 319;
+
   task automatic test_aligned(bit pileup);
     int entries[SLOTS];
     int at_period;
@@ -894,7 +897,7 @@ module dorado_ofm_tb;
     int drops_after;
     reset_both();
     reg_expect(REG_ID, ID_VALUE, "ID");
-    for (int c = 0; c < CLIENTS; c++) setup_client(c, 1'b1, 319, 319);
+    for (int c = 0; c < CLIENTS; c++) setup_client(c, 1'b1, aligned_rate, aligned_rate);
 
     // Place each client so that at its lead its next word falls on its bank plus the read rotation
     for (int k = 0; k < 5; k++)
@@ -925,7 +928,7 @@ module dorado_ofm_tb;
       all_started = 1'b1;
       for (int c = 0; c < CLIENTS; c++) begin
         if (!started[c] && model.read_round() >= PERIOD_ROUNDS * at_period - aligned_lead(c, pileup)) begin
-          set_rate(c, 319);
+          set_rate(c, aligned_rate);
           started[c] = 1'b1;
         end
         all_started &= started[c];
@@ -1018,6 +1021,65 @@ module dorado_ofm_tb;
              drops_after - drops_before, pool_drops, restarted);
     if (drops_after == drops_before) bench_error("bursts beyond the rule and the reach dropped no word");
     final_checks(1'b0);
+  endtask
+
+  // Calendar, leads and rate of the busy run
+  // The five slots of each client are placed so that at these leads the writes keep single banks
+  // backlogged for hundreds of cycles at full pace.
+  localparam int BUSY_CALENDAR[SLOTS] = '{
+    0, 15, 5, 7, 5, 12, 8, 7, 6, 11, 1, 15, 5, 10, 8, 5,
+    2, 2, 14, 10, 13, 9, 15, 11, 11, 8, 4, 0, 3, 15, 15, 0,
+    11, 8, 9, 14, 13, 7, 6, 2, 0, 2, 12, 14, 11, 13, 1, 9,
+    8, 6, 3, 10, 1, 7, 2, 6, 12, 9, 1, 13, 0, 9, 4, 10,
+    10, 4, 1, 12, 7, 6, 3, 12, 4, 5, 3, 13, 3, 4, 14, 14};
+  localparam int BUSY_LEAD[CLIENTS] = '{15, 18, 18, 18, 18, 15, 17, 18, 17, 16, 17, 15, 15, 16, 17, 16};
+  localparam int BUSY_RATE = 315;
+
+  // Full pace with leads of 15 to 18 rounds, within the rule. A word that waits in the pool for
+  // longer than its lead leaves as a stale block.
+  task automatic test_busy();
+    int entries[SLOTS];
+    int at_period;
+    bit started[CLIENTS];
+    bit all_started;
+    logic [31:0] pool_peak;
+    reset_both();
+
+    // Program the clients and the busy calendar, then switch to it
+    for (int c = 0; c < CLIENTS; c++) setup_client(c, 1'b1, BUSY_RATE, BUSY_RATE);
+    entries = BUSY_CALENDAR;
+    write_calendar(1, entries);
+    wait_list_built(1);
+    request_switch(at_period);
+    reg_write(REG_POOL_PEAK, 32'd0);
+    pool_peak_written = 1'b1;
+
+    // Start each client at its lead, at the nominal rate
+    $display("[%0d] clients start at leads of 15 to 18 rounds at full pace", model.cycle);
+    for (int c = 0; c < CLIENTS; c++) started[c] = 1'b0;
+    do begin
+      @(posedge clk);
+      all_started = 1'b1;
+      for (int c = 0; c < CLIENTS; c++) begin
+        if (!started[c] && model.read_round() >= PERIOD_ROUNDS * at_period - BUSY_LEAD[c]) begin
+          set_rate(c, BUSY_RATE);
+          started[c] = 1'b1;
+        end
+        all_started &= started[c];
+      end
+    end while (!all_started);
+
+    // Hold the leads through the two nominal periods
+    wait_shown_round(PERIOD_ROUNDS * (at_period + 2));
+    reg_read(REG_POOL_PEAK, pool_peak);
+    figure("busy_pool_peak_words", int'(pool_peak[7:0]));
+    for (int c = 0; c < CLIENTS; c++) begin
+      $display("client %0d: first word at a lead of %0d, leads %0d to %0d rounds",
+               c, model.first_lead[c], model.lead_min[c], model.lead_max[c]);
+      if (model.first_lead[c] != BUSY_LEAD[c])
+        bench_error($sformatf("client %0d started at a lead of %0d, not %0d", c, model.first_lead[c], BUSY_LEAD[c]));
+    end
+    final_checks();
   endtask
 
   task automatic test_stop();
@@ -1426,19 +1488,24 @@ module dorado_ofm_tb;
       burst_width[c] = 8;
     end
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
-    set_pace(test_name == "peak" ? READY_HIGH : test_name == "pace" ? READY_RANDOM : READY_PATTERN);
+    set_pace(test_name == "peak" || test_name == "busy" || test_name == "aligned_full" ? READY_HIGH : test_name == "pace" ? READY_RANDOM : READY_PATTERN);
     case (test_name)
       "workload":   test_throughput(1'b0);
       "peak":       test_throughput(1'b1);
       "switch":     test_switch();
       "reach":      test_reach();
       "aligned":    test_aligned(1'b0);
+      "aligned_full": begin
+        aligned_rate = 318;
+        test_aligned(1'b0);
+      end
       "pileup":     test_aligned(1'b1);
       "stop":       test_stop();
       "pace":       test_pace();
       "reset_core": test_reset_core();
       "reset_apb":  test_reset_apb();
       "regs":       test_regs();
+      "busy":       test_busy();
       default:      bench_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
