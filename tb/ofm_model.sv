@@ -14,7 +14,7 @@ package ofm_model_pkg;
   localparam int POOL_DEPTH    = 80;
   localparam int LEAD          = 24;
   localparam int REACH         = 50;
-  localparam int LEAD_MIN      = 4;
+  localparam int LEAD_MIN      = 14;
   localparam int GRANT_TO_TX   = 11;
   localparam int MAX_PERIODS   = 1024;
   localparam int HISTORY       = 4096;
