@@ -309,6 +309,17 @@ placed words, so ``POOL_PEAK`` reads at least ``POOL_DEPTH`` - 7 once the pool
 has dropped a word. The ``pileup`` run lines 16 clients up on bank 0 with
 leads 15 rounds apart, beyond the rule, to fill the pool on purpose.
 
+The ``busy`` run keeps single banks backlogged for hundreds of cycles with
+``tx_ready`` held high and leads of 15 to 18 rounds, so a word that waits in
+the pool longer than its lead would leave as a stale block. It measures a
+peak of 67.
+
+This derivation counts a single burst. With ``tx_ready`` held high and the
+aligned placement at 318 words per period, the bursts repeat every four
+rounds while no bank has a spare write cycle, and the ``aligned_full`` run
+(``make bench-open``) drops 10 words in the pool at a peak of 74. The pool
+is therefore not yet sized for full pace (see Open items).
+
 Reset and clock domains
 -----------------------
 
@@ -378,8 +389,8 @@ Size
 ----
 
 The plan expected about 80,000 cells. The full RTL with ``CLIENTS`` at 16
-synthesizes to 291,422 cells, 50,050 of them registers, and 53,452 um2 with
-the banks (11,236 um2). Synthesized alone, the units give:
+synthesized to 291,422 cells at the RTL freeze, 50,050 of them registers,
+and 53,452 um2 with the banks (11,236 um2). Synthesized alone, the units give:
 
 ====================== ======== ==========
 Unit                   Cells    Registers
@@ -447,8 +458,13 @@ function                     The layout's repairs had rebuilt the bypass choice
 Open items
 ----------
 
-* The design synthesizes to 291,422 cells. The limits name 100,000 and
-  allow 1.5 times that (see Size).
+* From commit a8e3479 on, the design synthesizes to 288,877 cells, of
+  which the sign-off counts 286,291 without buffers and ties. The limits
+  name 100,000 and allow 1.5 times that (see Size).
+* At full pace (``tx_ready`` held high) the pool drops words within the
+  ingress rule. The ``aligned_full`` run drops 10 words at a peak of 74 of 80,
+  and the clients underflow after it. A drain rule or pool depth derived for
+  repeated bursts is needed, which is an RTL change after the freeze.
 * The store gives each client 51 rounds of its positions: 255 words for a
   client of five slots and 51 words for a client of one slot, against the 256
   words per client asked for at 16 clients. No bank map of 16 single-port
