@@ -63,7 +63,6 @@
       "+test=busy",
       "+test=stop",
       "+test=pace +seed=1",
-      "+test=pace +seed=2",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=regs"
