@@ -236,3 +236,74 @@ Not run to a verdict: the timing group's clock check, whose audit of the
 first corner had run 30 minutes when the group was stopped to free memory
 for CI; gate simulation of the bench on the synthesized and routed netlists;
 DRC and LVS of the GDS; and the project checks of a whole run.
+
+Sign-off of the rebuild
+-----------------------
+
+The sign-off command judged the rebuild on the flow of commit 63f57eb group
+by group, each with its own output folder under ``build/`` and 4 cores
+(``-j 4``), under a memory cap of 22 to 30 GB for each run; two runs at a
+time at most.
+
+Timing (``--only timing``, ``build/signoff-timing``, 4.3 hours, 13 to
+17.5 GB). Worst slack by mode and corner, from the check's own tables:
+
+===================== ============ =========== ===================================================
+Mode, corner          Setup (ps)   Hold (ps)   Worst path
+===================== ============ =========== ===================================================
+``func``, slow        +25.6        +21.6       setup: client 5's period to its error term (writer)
+``func``, typical     +191.4       +13.9       setup: ``rx_client[1]`` to the ingress register
+``func``, fast        +242.6       +9.7        hold: bank 13's read capture to a write-data scan input
+``shift``, slow       +596.6       +21.6       setup: APB address to the read-data register
+``shift``, typical    +885.4       +13.9
+``shift``, fast       +913.5       +9.7
+===================== ============ =========== ===================================================
+
+Hold is worst at scan inputs of bank 13's write-data flops in both modes.
+Output setup and hold at ``tx_block`` have +169.0 and +90.8 ps at the slow
+corner. Report lines::
+
+    PASS  slack        42 of 42 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  corners      11 of 11 items passed
+    FAIL  electrical   13 of 14 items passed
+            fail pending/port_buffers: nothing fails under the pending row
+                 dorado_ofm:electrical:port_buffers: remove the row
+
+The port-buffer item passes; its open item has been removed. The group was
+stopped before its clocks, sdc, constrained and exceptions items reported.
+
+Logic (``--only logic``, ``build/signoff-logic``)::
+
+    OPEN  size         1 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    6 of 6 items passed
+
+Layout (``build/signoff-macros``, ``build/signoff-route``)::
+
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed
+    PASS  macros       7 of 7 items passed
+    PASS  grid         7 of 7 items passed
+
+Routing (``--only routing``, ``build/signoff-routing``, 104 minutes, at
+most 23.8 GB)::
+
+    FAIL  routing      6 of 7 items passed, 6231 s
+            pass opens: 0 of 389436 signal nets open
+            pass rules: 0 violations
+            pass shorts: 0 shorts
+            fail pending/*: nothing fails under the pending row dorado_ofm:routing: remove the row
+
+Every rule, open and short item passes; the failure is the open item that
+said the check had no verdict, which has been removed. Wire length is
+4.22 m with 4.84 million vias.
+
+The first attempt at this check, stopped in the previous session, had been
+read from its strip reports: 701 markers on the first grid of windows,
+mostly end-of-line keep-outs along a few vertical lines. The complete run
+lists 333 on its second grid, and no marker of one grid lies within 0.2 um
+of a marker of the other. The lines where they gather move with the grid,
+which points to the edges of the windows rather than to the wires; the
+check's rules item counts none of them.
