@@ -19,7 +19,7 @@ stage's drain into the 16 banks.
 the router's own check free of violations and setup and hold repaired on the
 routed design. The sign-off command was run group by group on that layout,
 since a whole run does not fit in the build machine's 48 GB at this size.
-Timing at every mode and corner, electrical limits and port buffers, equivalence, structure, crossings, placement, macros and the supply grid pass. The size and the pool at full pace fail and are listed; the routing check found markers that the router's own check does not count, and power, drop, the `rtl` check, gate simulation, DRC and LVS were not run to a verdict (below).
+Timing at every mode and corner, electrical limits and port buffers, equivalence, structure, crossings, routing (rules, opens and shorts), placement, macros and the supply grid pass. The size and the pool at full pace fail and are listed; power, drop, the `rtl` check, gate simulation, DRC and LVS were not run to a verdict (below).
 
 ## Targets and results
 
@@ -40,7 +40,7 @@ with an output folder for each group. The picture is of that layout.
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 (CI on commit d3c9637) | met |
 | Cells | 100,000, at most 150,000 | 286,291, buffers and ties aside (288,877 synthesized) | open |
 | Global-route overflow | none | 779 gcell edges over by 786 tracks; routability check clean | open |
-| Detailed routing | no violation, no antenna fault | router: 0 and 0; sign-off routing check: 701 markers in its first pass, no verdict | open |
+| Detailed routing | no violation, no antenna fault | router: 0 and 0; sign-off routing check: 0 violations, 0 of 389,436 nets open, 0 shorts (`build/signoff-routing`; runs/first-full-pass.rst, Sign-off of the rebuild); the kit has no antenna rules | met |
 | Setup and hold, flow's extraction | not negative | +16.3 ps, +10.2 ps after the routed-design repair | met |
 | Sign-off timing, every mode and corner | not negative | slack passes 42 of 42 items, every mode and corner (`build/signoff-timing`); worst hold +9.7 ps at the fast corner | met |
 | Slew, capacitance, fanout, port buffers | sign-off | 13 of 14 items pass; the one failure is the port-buffer open item, now removed | met |
@@ -90,8 +90,6 @@ Open (each with its figure in `signoff/pending` and `runs/`):
   groups were run one at a time.
 - With `tx_ready` held high the pool drops words within the ingress rule
   (`make bench-open`, run `aligned_full`: 10 words, peak 74 of 80).
-- The sign-off routing check found 701 markers in its first pass, which the
-  router's own check does not count; it was stopped before its verdict.
 - Global routing leaves 779 gcell edges over capacity; detailed routing
   closes regardless.
 - The store holds 51 rounds per client, short of 256 words per client.
