@@ -307,3 +307,27 @@ lists 333 on its second grid, and no marker of one grid lies within 0.2 um
 of a marker of the other. The lines where they gather move with the grid,
 which points to the edges of the windows rather than to the wires; the
 check's rules item counts none of them.
+
+Decks (``--only drc,lvs``, ``build/signoff-decks``, 91 minutes, at most
+26 GB)::
+
+    PASS  lvs          7 of 7 items passed, 1469 s
+            pass opens: 0 of 389438 nets open
+            pass shorts: 0 shorts
+            pass ports: 0 of 1209 ports lack their label on their pin
+            note: traced to their pins, and not checked inside: fakeram_256x64
+    FAIL  drc          3 of 4 items passed, 5473 s
+            fail rule/M4.S.2: 42 of 'Min. horizontal spacing between M4 : 40nm'
+                 at (84.20, 244.48) in dorado_ofm, ... and 39 more; stock blocks have none
+            note: the deck ran on 232 of the die's 1160 windows; --seed draws others
+            note: 123635 markers lie in 14 rules that stock blocks break too, and are not judged
+
+The 42 markers are the two edges of 21 gaps of 24 nm at the pin edges of
+banks 2, 6 and 9 (x = 84.18, 117.56 and 314.98 um). Each lies between a bank
+signal pin and an M4 supply strap of the same bank: the kit's
+``fakeram_256x64`` abstract draws its signal pins 24 nm wide at the edge and
+its straps from 48 nm in, and 35 of its 139 signal pins share a track with a
+strap. The GDS keeps the banks as their abstracts, so each of the 16 banks
+has 35 such gaps; no routed wire is part of any marker. The fix lies in the
+bank's abstract (a run-time copy with the straps held 40 nm from the pins,
+or the memory's own layout) and a rebuild.

@@ -19,7 +19,7 @@ stage's drain into the 16 banks.
 the router's own check free of violations and setup and hold repaired on the
 routed design. The sign-off command was run group by group on that layout,
 since a whole run does not fit in the build machine's 48 GB at this size.
-Timing at every mode and corner, electrical limits and port buffers, equivalence, structure, crossings, routing (rules, opens and shorts), placement, macros and the supply grid pass. The size and the pool at full pace fail and are listed; power, drop, the `rtl` check, gate simulation, DRC and LVS were not run to a verdict (below).
+Timing at every mode and corner, electrical limits and port buffers, equivalence, structure, crossings, routing (rules, opens and shorts), LVS, placement, macros and the supply grid pass. The size, the pool at full pace and DRC fail and are listed (DRC's markers lie inside the banks' abstracts); power, drop, the `rtl` check and gate simulation were not run to a verdict (below).
 
 ## Targets and results
 
@@ -50,7 +50,9 @@ with an output folder for each group. The picture is of that layout.
 | Clock-domain crossings | sign-off | pass, 6 of 6 | met |
 | Layout checks: placement, macros, grid | sign-off | pass | met |
 | Power and drop | sign-off | not run on this layout (time and memory) | open |
-| RTL against the routed netlist, gate simulation, DRC, LVS | sign-off | not run to a verdict (memory and time) | open |
+| LVS of the GDS | sign-off | pass, 7 of 7: 0 opens, 0 shorts, every port labelled (`build/signoff-decks`) | met |
+| DRC of the GDS | sign-off | 42 markers of M4.S.2 on 232 of 1,160 windows, all between a bank's signal pin and its own supply strap in the kit's abstract (`build/signoff-decks`) | open |
+| RTL against the routed netlist, gate simulation | sign-off | not run to a verdict (memory and time) | open |
 | SLVT share | at most 32% | 14.1% routed | met |
 | Utilization at the floorplan, aspect | 52%, 1.4:1 | 51.4% of the frozen core, 399.168 x 285.120 um | met |
 | Keep-out, pins by edge, bank rows, 16 chains | floorplan rules | the floorplan check passes on the placed design (CI) and the routed design | met |
@@ -96,7 +98,11 @@ Open (each with its figure in `signoff/pending` and `runs/`):
 - The calendar switch is not aligned to the FlexE overhead frame.
 - `make ci` took 61 minutes on commit 63f57eb while other runs shared the
   machine, against the 20 aimed at.
-- Power, drop, the `rtl` check, gate simulation, DRC and LVS have no verdict
+- DRC finds 42 markers of M4.S.2 in the sampled windows, each a 24 nm gap
+  between a bank's signal pin and one of its own M4 supply straps, as the
+  kit's bank abstract draws them; the fix is a corrected copy of that
+  abstract and a rebuild.
+- Power, drop, the `rtl` check and gate simulation have no verdict
   (memory and time). The timing group's clocks, sdc, constrained and
   exceptions items had not reported when the run was stopped.
 
