@@ -331,3 +331,24 @@ strap. The GDS keeps the banks as their abstracts, so each of the 16 banks
 has 35 such gaps; no routed wire is part of any marker. The fix lies in the
 bank's abstract (a run-time copy with the straps held 40 nm from the pins,
 or the memory's own layout) and a rebuild.
+
+Power and drop (``--only power,ir``, ``build/signoff-power``, 113
+minutes, at most 26 GB)::
+
+    FAIL  power        4 of 5 items passed, 5221 s
+            pass annotated: 100 % (at least 95), of 1633133 pins
+            pass total: 177 mW on the run test=workload, mode func, corner TT
+            fail pending/*: nothing fails under the pending row dorado_ofm:power: remove the row
+    OPEN  ir           0 of 2 items passed, 6804 s
+            fail drop/VDD: 4.6117 % (at most 3), 32.3 mV at u_frame_buffer.u_bank_12.u_ram
+            fail drop/VSS: 4.3289 % (at most 3), 30.3 mV at u_frame_buffer.u_bank_12.u_ram
+    figures: power_mw=177.02 clock_power_mw=16.866 macro_power_mw=101.32 leakage_power_mw=3.2603
+
+Power passes; its open item has been removed. The drop fails at the north
+bank row, with the supplies fed over their 19 pin shapes on M9.
+
+The timing group's clocks, sdc, constrained and exceptions items were run
+again (``build/signoff-clocks``): the timing at each corner took 35 to 40
+minutes on one core, and the constraint audit of ``func`` at the slow corner
+had run over an hour when the session ended; the first attempt's audit took
+2.4 hours. They have no verdict.

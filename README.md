@@ -19,7 +19,7 @@ stage's drain into the 16 banks.
 the router's own check free of violations and setup and hold repaired on the
 routed design. The sign-off command was run group by group on that layout,
 since a whole run does not fit in the build machine's 48 GB at this size.
-Timing at every mode and corner, electrical limits and port buffers, equivalence, structure, crossings, routing (rules, opens and shorts), LVS, placement, macros and the supply grid pass. The size, the pool at full pace and DRC fail and are listed (DRC's markers lie inside the banks' abstracts); power, drop, the `rtl` check and gate simulation were not run to a verdict (below).
+Timing at every mode and corner, electrical limits and port buffers, equivalence, structure, crossings, routing (rules, opens and shorts), LVS, power, placement, macros and the supply grid pass. The size, the pool at full pace and DRC fail and are listed (DRC's markers lie inside the banks' abstracts); static drop fails (4.61% against 3%); the `rtl` check and gate simulation were not run to a verdict (below).
 
 ## Targets and results
 
@@ -44,12 +44,13 @@ with an output folder for each group. The picture is of that layout.
 | Setup and hold, flow's extraction | not negative | +16.3 ps, +10.2 ps after the routed-design repair | met |
 | Sign-off timing, every mode and corner | not negative | slack passes 42 of 42 items, every mode and corner (`build/signoff-timing`); worst hold +9.7 ps at the fast corner | met |
 | Slew, capacitance, fanout, port buffers | sign-off | 13 of 14 items pass; the one failure is the port-buffer open item, now removed | met |
-| Constraints, exceptions, constrained paths | sign-off | clock, constraint and exception checks had not reported when the run was stopped | open |
+| Constraints, exceptions, constrained paths | sign-off | on the routed design: no verdict, the check's audit of both modes takes about 5 hours on one core; on the placed design: pass in the early sign-off (CI) | open |
 | Routed netlist equal to the synthesized one | sign-off | pass | met |
 | Structure of the routed netlist | sign-off | pass, five unread write-data bits listed | met |
 | Clock-domain crossings | sign-off | pass, 6 of 6 | met |
 | Layout checks: placement, macros, grid | sign-off | pass | met |
-| Power and drop | sign-off | not run on this layout (time and memory) | open |
+| Power | sign-off | 177 mW at the typical corner on the bench's workload run, `func`, `clk` at 1 ns, 100% of 1,633,133 pins annotated (`build/signoff-power`; glitches left out and the banks counted only as their Liberty gives, as the check notes) | met |
+| Static drop | 3% | 4.61% on VDD (32.3 mV), 4.33% on VSS, worst at bank 12, fed over the M9 pins (`build/signoff-power`) | open |
 | LVS of the GDS | sign-off | pass, 7 of 7: 0 opens, 0 shorts, every port labelled (`build/signoff-decks`) | met |
 | DRC of the GDS | sign-off | 42 markers of M4.S.2 on 232 of 1,160 windows, all between a bank's signal pin and its own supply strap in the kit's abstract (`build/signoff-decks`) | open |
 | RTL against the routed netlist, gate simulation | sign-off | not run to a verdict (memory and time) | open |
@@ -102,9 +103,13 @@ Open (each with its figure in `signoff/pending` and `runs/`):
   between a bank's signal pin and one of its own M4 supply straps, as the
   kit's bank abstract draws them; the fix is a corrected copy of that
   abstract and a rebuild.
-- Power, drop, the `rtl` check and gate simulation have no verdict
+- Static drop is 4.61% against 3%, worst at the north bank row.
+- The `rtl` check and gate simulation have no verdict
   (memory and time). The timing group's clocks, sdc, constrained and
-  exceptions items had not reported when the run was stopped.
+  exceptions items wait on the check's constraint audit at the slow corner
+  of each mode, which took 2.4 hours for `func` alone on one core; neither
+  of two runs reached the `shift` audit's end. The early sign-off of the
+  placed design in CI passes its constraint checks.
 
 ## Building
 
