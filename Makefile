@@ -12,6 +12,7 @@ SIGNOFF_CONFIG = signoff/dorado_ofm.toml
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc)
 LAYOUT_COMMON = $(SDC_FILES) flow/libraries.tcl flow/timing.tcl
+BANK_LEF = $(FLOW_DIR)/fakeram_256x64.lef
 
 include tools/tools.mk
 
@@ -32,7 +33,7 @@ $(STAMP_DIR)/$(1).hash: $(2) FORCE
 endef
 
 $(eval $(call stamp,synth,design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk))
-$(eval $(call stamp,setup,$(SYNTH_NETLIST) $(LAYOUT_COMMON) flow/setup.tcl))
+$(eval $(call stamp,setup,$(SYNTH_NETLIST) $(BANK_LEF) $(LAYOUT_COMMON) flow/setup.tcl))
 $(eval $(call stamp,floorplan,$(FLOW_DIR)/1_setup.odb $(LAYOUT_COMMON) flow/floorplan.tcl))
 $(eval $(call stamp,power,$(FLOW_DIR)/2_floorplan.odb $(LAYOUT_COMMON) flow/power.tcl))
 $(eval $(call stamp,scan,$(FLOW_DIR)/3_power.odb $(LAYOUT_COMMON) flow/scan.tcl))
@@ -50,6 +51,14 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth.hash
 	@mkdir -p $(SYNTH_DIR)
 	@echo "Synthesis of $(words $(RTL_FILES)) files"
 	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES))
+
+# Bank abstract
+# The kit's abstract ends 35 of each bank's M4 supply straps 24 nm from a
+# signal pin in the same track, below the 40 nm spacing rule. The layout and
+# the GDS read a copy with those strap ends pulled back.
+$(BANK_LEF): $(PLATFORM_DIR)/lef/fakeram_256x64.lef scripts/bank_abstract.py
+	@mkdir -p $(FLOW_DIR)
+	python3 scripts/bank_abstract.py --lef $< --output $@
 
 # Layout through placement
 floorplan: $(FLOW_DIR)/3_power.odb
@@ -115,10 +124,10 @@ $(FLOW_DIR)/9_final.def $(FLOW_DIR)/9_final.v: $(STAMP_DIR)/finish.hash
 .PHONY: gds
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 GDS_LEF = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
-  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
+  asap7sc7p5t_28_SL_1x_220121a.lef) $(BANK_LEF)
 GDS_LIBRARIES = $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
 gds: $(FLOW_DIR)/9_final.gds
-$(FLOW_DIR)/9_final.gds: $(FLOW_DIR)/9_final.def scripts/def_to_gds.py
+$(FLOW_DIR)/9_final.gds: $(FLOW_DIR)/9_final.def $(BANK_LEF) scripts/def_to_gds.py
 	$(GDS_PYTHON) scripts/def_to_gds.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(GDS_LEF) --gds $(GDS_LIBRARIES) --abstract fakeram_256x64 --top dorado_ofm --output $@
 
@@ -173,11 +182,11 @@ early: $(FLOW_DIR)/5_place.def
 # Floorplan and scan targets
 check: $(FLOW_DIR)/5_place.def
 	@echo "Check: floorplan and scan targets"
-	@CHECK_STAGE=floorplan CHECK_DEF=$(FLOW_DIR)/2_floorplan.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	@CHECK_STAGE=floorplan CHECK_DEF=$(FLOW_DIR)/2_floorplan.def PLATFORM_DIR=$(PLATFORM_DIR) BANK_LEF=$(BANK_LEF) \
 	  openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1 \
 	  || { grep -E '^(Check|  FAIL|Error)' $(FLOW_DIR)/check_floorplan.log; exit 1; }
 	@grep -E '^(Check|  ok|  FAIL)' $(FLOW_DIR)/check_floorplan.log
-	@CHECK_STAGE=place CHECK_DEF=$(FLOW_DIR)/5_place.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	@CHECK_STAGE=place CHECK_DEF=$(FLOW_DIR)/5_place.def PLATFORM_DIR=$(PLATFORM_DIR) BANK_LEF=$(BANK_LEF) \
 	  openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_place.log 2>&1 \
 	  || { grep -E '^(Check|  FAIL|Error)' $(FLOW_DIR)/check_place.log; exit 1; }
 	@grep -E '^(Check|  ok|  FAIL)' $(FLOW_DIR)/check_place.log
@@ -186,7 +195,7 @@ check: $(FLOW_DIR)/5_place.def
 .PHONY: check-final
 check-final: $(FLOW_DIR)/9_final.def
 	@echo "Check: routed design"
-	@CHECK_STAGE=final CHECK_DEF=$(FLOW_DIR)/9_final.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	@CHECK_STAGE=final CHECK_DEF=$(FLOW_DIR)/9_final.def PLATFORM_DIR=$(PLATFORM_DIR) BANK_LEF=$(BANK_LEF) \
 	  openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_final.log 2>&1 \
 	  || { grep -E '^(Check|  FAIL|Error)' $(FLOW_DIR)/check_final.log; exit 1; }
 	@grep -E '^(Check|  ok|  FAIL)' $(FLOW_DIR)/check_final.log
@@ -211,8 +220,8 @@ signoff: gds
 PICTURE_RESOLUTION ?= 0.15
 picture: $(FLOW_DIR)/5_place.png
 picture-final: $(FLOW_DIR)/9_final.png
-$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/picture.tcl
-	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PLATFORM_DIR=$(PLATFORM_DIR) \
+$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def $(BANK_LEF) flow/picture.tcl
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PLATFORM_DIR=$(PLATFORM_DIR) BANK_LEF=$(BANK_LEF) \
 	  openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 	@echo "Picture: $@"
 
@@ -223,7 +232,7 @@ tools:
 	done
 	@echo "Tools: all installed"
 
-ci: tools
+ci: tools $(BANK_LEF)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) reset-states
 	$(MAKE) place

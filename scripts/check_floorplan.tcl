@@ -5,7 +5,7 @@ set stage $::env(CHECK_STAGE)
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $platform_dir/lef/fakeram_256x64.lef
+read_lef $::env(BANK_LEF)
 suppress_message STA 1212
 foreach vt {LVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {

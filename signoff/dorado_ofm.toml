@@ -50,6 +50,7 @@ output_ns = [0.0, 4.0]
 # Frame buffer banks
 [[macro]]
 name = "fakeram_256x64"
+lef = "build/flow/fakeram_256x64.lef"
 model = ["tb/models/fakeram_256x64.v"]
 
 # Crossings
