@@ -34,9 +34,15 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Bank grid
-# The banks' supply pins run across them on M4, under the M5 straps.
+# The banks' supply pins run across them on M4. Each bank draws 3.5 mW or
+# more from them, about ten times the cells' density, so the banks get M5
+# straps at a quarter of the core pitch. At the core pitch alone the worst
+# static drop sat at the banks' supply pins. Six pairs keep every strap 0.9 um
+# or more from the pin edge in either orientation.
 define_pdn_grid -name banks -macro -cells fakeram_256x64 -voltage_domains CORE -halo 0.5
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0 -number_of_straps 6
 add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
 
 pdngen
 
