@@ -131,6 +131,15 @@ $(FLOW_DIR)/9_final.gds: $(FLOW_DIR)/9_final.def $(BANK_LEF) scripts/def_to_gds.
 	$(GDS_PYTHON) scripts/def_to_gds.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(GDS_LEF) --gds $(GDS_LIBRARIES) --abstract fakeram_256x64 --top dorado_ofm --output $@
 
+# Static drop trial of the clock-tree database
+# Set DROP_GRID to a file of grid commands to try another grid in its place.
+.PHONY: drop
+export DROP_GRID
+drop: $(FLOW_DIR)/6_cts.def
+	@echo "Drop: trial on the clock-tree database$(if $(DROP_GRID), with the grid of $(DROP_GRID))"
+	$(call layout_stage,drop)
+	@grep -E '^(Net|Worstcase voltage|Percentage drop)' $(FLOW_DIR)/drop.log
+
 # Equivalence of the placed netlist with the RTL
 equivalence: $(EQUIV_DIR)/pass
 $(EQUIV_DIR)/pass: $(STAMP_DIR)/equivalence.hash $(SYNTH_NETLIST)
