@@ -352,3 +352,173 @@ again (``build/signoff-clocks``): the timing at each corner took 35 to 40
 minutes on one core, and the constraint audit of ``func`` at the slow corner
 had run over an hour when the session ended; the first attempt's audit took
 2.4 hours. They have no verdict.
+
+Bank abstract and bank straps
+-----------------------------
+
+Two faults of the sign-off of the rebuild lay at the banks, and both were
+mended in the flow of commit 6ede600, which was then rebuilt from synthesis
+on 8 threads.
+
+The DRC markers lay inside the kit's bank abstract, where 35 of each bank's
+M4 supply straps end 24 nm from a signal pin in the same track. The layout,
+the GDS merge and the sign-off's ``[[macro]]`` entry now read a copy of the
+abstract that ``scripts/bank_abstract.py`` writes into ``build/flow/``, with
+those 35 strap ends pulled back to 40 nm from the pin. The script checks
+every supply shape against every signal pin after the edit, and it was seen
+to stop on a copy in which one strap was drawn over a pin. The kit's file is
+not changed.
+
+The static drop was worst at the banks' supply pins. Each bank draws 6.3 mW
+in the workload run on 702 um2, about ten times the cells' density, and the
+core's M5 straps at 10.8 um crossed each bank's M4 supply pins only once or
+twice. The banks now have their own grid of six VDD/VSS pairs of M5 straps at
+2.7 um, kept 0.9 um or more from the pin edge in either orientation, joined
+to the M4 pins below and the core's M6 straps above.
+
+The grids were compared with the layout tool's own drop analysis on the
+clock-tree database of the new build (``make drop``, with ``DROP_GRID`` set
+to a file of grid commands). It loads each bank with the 6.33 mW of the
+sign-off's workload run and the cells at the analyzer's default activity
+(217 mW in all), so its figures rank grids and do not replace the
+sign-off's:
+
+=============================================== ============ ============
+Grid                                            VDD drop     VSS drop
+=============================================== ============ ============
+commit 8256ec1 (core straps only)               11.71%       12.09%
+same, M8 and M9 at 10.8 um                      10.85%       10.51%
+bank M5 straps at 2.7 um (this flow)            4.10%        4.22%
+bank M5 straps at 1.35 um                       3.41%        3.35%
+this flow, M8 and M9 at 10.8 um                 3.32%        3.03%
+this flow, M7 at 10.8 um over the whole core    2.51%        2.66%
+this flow, three M7 pairs over each bank        2.30%        2.31%
+=============================================== ============ ============
+
+The last three rows were run after the sign-off's drop check (below) had
+read 3.64% on this flow; they are not in the layout.
+
+The rebuild on the flow of commit 6ede600, 8 threads:
+
+=========================== ========= ========= ========== ========= ==========
+Stage                       Cells     Setup     Hold       Overflow  Router
+                            (no fill) (ps)      (ps)       (edges)   violations
+=========================== ========= ========= ========== ========= ==========
+placement                   337,775   -2.0      --         --        --
+clock tree                  367,545   +29.3     +9.9       --        --
+global route                374,377   +17.0     +10.0      739       --
+detailed route              --        +16.7     +5.8       --        0
+routed-design repair        379,142   +16.7     +10.4      --        0
+=========================== ========= ========= ========== ========= ==========
+
+Placement missed by 2.0 ps at one writer endpoint, which the clock tree's
+repair closed. Global routing left 739 gcell edges over by 755 tracks, 40
+fewer than before, and detailed routing converged to no violation in 55 s.
+The repair stage resized 1,427 cells and added 4,765 hold buffers. Wire
+length is 4.17 m with 4.74 million vias. The floorplan and keep-out wire
+checks pass on the routed design (SLVT 13.8%), the scan shift flushes all 16
+chains of the routed netlist, the placed netlist is proved equal to the RTL,
+and the reset-state check passes.
+
+The sign-off command judged this layout group by group with 4 cores a run
+(``-j 4``) and at most two large runs at a time.
+
+Timing (``--only slack,parasitics,corners,electrical``,
+``build/signoff-timing``, 2.3 hours, at most 18 GB):
+
+===================== ============ =========== ===================================================
+Mode, corner          Setup (ps)   Hold (ps)   Worst path
+===================== ============ =========== ===================================================
+``func``, slow        +30.8        +29.3       setup: client 11's reach to its error term (writer)
+``func``, typical     +174.4       +16.4       setup: ``rx_client[18]`` to the ingress register
+``func``, fast        +228.9       +10.0       hold: bank 14's read capture to a write-data scan input
+``shift``, slow       +657.0       +29.3       setup: APB address to the read-data register
+``shift``, typical    +1,046.3     +16.4
+``shift``, fast       +1,256.9     +10.0
+===================== ============ =========== ===================================================
+
+Output setup and hold at ``tx_block`` have +169.2 and +89.8 ps at the slow
+corner. Report lines::
+
+    FAIL  electrical   7 of 13 items passed, 8380 s
+            fail slew/func/SS: 21 pins over; worst u_write_stage.g_entry[17].u_gate.u_cell/SE 0.4507 ns (at most 0.32), ...
+    PASS  parasitics   3 of 3 items passed, 8403 s
+    PASS  slack        42 of 42 items passed, 8409 s
+    PASS  corners      11 of 11 items passed, 8410 s
+
+Slack, capacitance and port buffers pass. Slew fails at the test-enable pins
+of 17 to 21 of the write stage's 80 clock gates at each corner, in both
+modes. They hang on one net of the ``scan_mode`` port's buffer chain
+(``port_buffer1200``, then ``rebuffer2295`` to ``rebuffer2297``), which
+case analysis holds in both modes. The flow repairs such held nets at the
+clock tree and at global routing, but the routed-design repair stage
+repairs hold alone, and the routed wire of this net is longer than the
+estimate. The flow's own timing of the routed database, extracted as the
+repair stage extracts it, reports no slew miss with the case analysis in
+place and 0.473 ns at the same pin with the case analysis on ``scan_mode``
+and ``scan_en`` taken off, so the held net is simply not seen by that stage.
+The previous layout passed this item. The fix is the same repair of held
+nets in the routed-design repair stage; it is listed as
+``dorado_ofm:electrical``.
+
+Logic and layout (``--only size,equiv,structure,crossings,placement,macros,grid``,
+``build/signoff-logic``, 20 minutes, at most 12 GB)::
+
+    OPEN  size         1 of 2 items passed, 96 s
+    PASS  structure    7 of 7 items passed, 208 s
+    PASS  equiv        6 of 6 items passed, 342 s
+    PASS  grid         7 of 7 items passed, 882 s
+    PASS  placement    4 of 4 items passed, 907 s
+    PASS  macros       7 of 7 items passed, 1134 s
+    PASS  crossings    6 of 6 items passed, 1152 s
+
+Power and drop (``--only power,ir``, ``build/signoff-power``, 79 minutes,
+at most 26 GB)::
+
+    PASS  power        4 of 4 items passed, 3528 s
+    OPEN  ir           0 of 2 items passed, 4740 s
+            fail drop/VDD: 3.635 % (at most 3), 25.4 mV at u_frame_buffer.u_bank_12.u_ram (207.941, 262.128)
+            fail drop/VSS: 3.2587 % (at most 3), 22.8 mV at u_frame_buffer.u_bank_12.u_ram (207.941, 261.744)
+    figures: power_mw=176.16
+
+Power is 176.2 mW at the typical corner (macros 101.3, clock 16.4, leakage
+3.2 mW). The bank straps took the drop from 4.61% to 3.64% on VDD and from
+4.33% to 3.26% on VSS, still over 3%. The check's segment currents
+(``ir/VDD.current.csv``) show where the rest lies: the largest currents run
+on M8 and down the core's M7 straps next to the north bank row, 5.6 mA in
+the M8 strap at (199.6, 266.6) um and 3.7 mA down the M7 strap at x =
+198.7 um, 0.8 um west of bank 12, and from there along M6 into the bank
+(1.6 mA a segment) from the M7 straps on either side. The M7 pitch of 21.6
+um leaves the banks, 16.72 um wide, with one M7 strap or none. The own trial
+with three M7 pairs over each bank gave 2.3% against 4.1% for this flow
+(table above), and is the next change.
+
+Decks (``--only drc,lvs``, ``build/signoff-decks``, 50 minutes, at most
+25 GB)::
+
+    PASS  lvs          7 of 7 items passed, 769 s
+            pass opens: 0 of 384312 nets open
+    FAIL  drc          3 of 4 items passed, 2988 s
+            fail pending/*: nothing fails under the pending row dorado_ofm:drc: remove the row
+            note: the deck ran on 232 of the die's 1160 windows; --seed draws others
+            note: 124663 markers lie in 13 rules that stock blocks break too, and are not judged
+
+The deck finds no judged marker in its 232 windows, so the DRC open item has
+been removed. Other windows (``--seed``) have not been run.
+
+Routing (``--only routing``, ``build/signoff-routing``, 50 minutes, at
+most 23 GB)::
+
+    PASS  routing      6 of 6 items passed, 2988 s
+            pass opens: 0 of 384310 signal nets open
+            pass rules: 0 violations
+            pass shorts: 0 shorts
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+Wire length is 4.17 m with 4.74 million vias.
+
+The early sign-off of the placed design (``make early``, 15 minutes) passes
+its placement, sdc, constrained and exceptions items. Not run on this
+layout: the timing group's clocks item, gate simulation and the ``rtl``
+check.
+
