@@ -18,6 +18,18 @@ define_process_corner -ext_model_index 0 typical
 repair_routed_timing -rounds 3 -setup_margin 15 -hold_margin 10 \
   -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 
+# Repair the nets that case analysis holds
+# The functional constraints hold scan_mode and scan_en at 0, so the timer
+# gives their nets no slew and the repair above passes them over, while their
+# routed wires must still meet the limits. The case analysis is lifted for
+# this repair alone, and the new buffers are routed below.
+unset_case_analysis [get_ports {scan_mode scan_en}]
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+
 # Fill the rows again
 # Only fillers go back, since decap cells in new places could meet wires
 # already routed on M1.
