@@ -457,9 +457,13 @@ estimate. The flow's own timing of the routed database, extracted as the
 repair stage extracts it, reports no slew miss with the case analysis in
 place and 0.473 ns at the same pin with the case analysis on ``scan_mode``
 and ``scan_en`` taken off, so the held net is simply not seen by that stage.
-The previous layout passed this item. The fix is the same repair of held
-nets in the routed-design repair stage; it is listed as
-``dorado_ofm:electrical``.
+The previous layout passed this item, which is listed as
+``dorado_ofm:electrical``. From commit c0a9b63 the repair stage lifts the
+case analysis on the two ports for one ``repair_design``, which found the
+one slew miss, resized one buffer and added one. With the case analysis
+lifted, the flow's own timing of that routed database then reports no slew
+miss, and setup (+16.7 ps), hold (+10.4 ps), the routed-design checks and the
+scan shift are unchanged. The sign-off has not been run on that layout.
 
 Logic and layout (``--only size,equiv,structure,crossings,placement,macros,grid``,
 ``build/signoff-logic``, 20 minutes, at most 12 GB)::
@@ -518,7 +522,8 @@ most 23 GB)::
 Wire length is 4.17 m with 4.74 million vias.
 
 The early sign-off of the placed design (``make early``, 15 minutes) passes
-its placement, sdc, constrained and exceptions items. Not run on this
+its placement, sdc, constrained and exceptions items, and ``make ci`` passed
+on a clean checkout of commit 695b9b1 with an empty HOME in 30 minutes. Not run on this
 layout: the timing group's clocks item, gate simulation and the ``rtl``
 check.
 

@@ -28,7 +28,9 @@ at commit 5270263, as CI runs them. Layout figures come from the flow of
 commit 6ede600 on the RTL of commit a8e3479 (runs/first-full-pass.rst,
 Bank abstract and bank straps), and the sign-off figures from the command
 run on that layout, group by group, with an output folder for each group.
-The picture is of that layout.
+The picture is of that layout. Commit c0a9b63 adds the repair of the nets
+that case analysis holds to the routed-design repair stage (one buffer
+resized and one added); the sign-off has not been run on that layout.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -100,14 +102,15 @@ Open (each with its figure in `signoff/pending` and `runs/`):
   closes regardless.
 - The store holds 51 rounds per client, short of 256 words per client.
 - The calendar switch is not aligned to the FlexE overhead frame.
-- `make ci` took 61 minutes on commit 63f57eb while other runs shared the
-  machine, against the 20 aimed at.
+- `make ci` took 30 minutes on commit 695b9b1 with an empty HOME while a
+  sign-off run shared the machine, against the 20 aimed at.
 - Static drop is 3.64% against 3%, worst at the north bank row, which is
   fed through the core's M7 straps at 21.6 um. M7 straps over each bank are
   the next change (2.3% against 4.1% in the own trial, `make drop`).
 - Slew at the test-enable pins of 21 write-stage clock gates is over the
-  limit after routing, on a net that case analysis holds; the routed-design
-  repair needs the repair of such nets that the earlier stages run.
+  limit after routing, on a net that case analysis holds. The routed-design
+  repair repairs such nets from commit c0a9b63, which the sign-off has not
+  yet judged.
 - The `rtl` check and gate simulation have no verdict
   (memory and time). The timing group's clocks, sdc, constrained and
   exceptions items wait on the check's constraint audit at the slow corner
