@@ -523,7 +523,10 @@ Wire length is 4.17 m with 4.74 million vias.
 
 The early sign-off of the placed design (``make early``, 15 minutes) passes
 its placement, sdc, constrained and exceptions items, and ``make ci`` passed
-on a clean checkout of commit 695b9b1 with an empty HOME in 30 minutes. Not run on this
-layout: the timing group's clocks item, gate simulation and the ``rtl``
-check.
+on a clean checkout of commit 695b9b1 with an empty HOME in 30 minutes. A run of the sdc,
+constrained and exceptions items on the routed layout
+(``build/signoff-sdc``) was still timing its corners one at a time after 98
+minutes and was stopped at the end of the session, so those items and the
+clocks item have no verdict on this layout. Gate simulation and the ``rtl``
+check were not run.
 

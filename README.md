@@ -115,8 +115,10 @@ Open (each with its figure in `signoff/pending` and `runs/`):
   (memory and time). The timing group's clocks, sdc, constrained and
   exceptions items wait on the check's constraint audit at the slow corner
   of each mode, which took 2.4 hours for `func` alone on one core; neither
-  of two runs reached the `shift` audit's end. The early sign-off of the
-  placed design in CI passes its constraint checks.
+  of two runs reached the `shift` audit's end, and a run of sdc, constrained
+  and exceptions alone on the current layout was stopped after 98 minutes
+  of per-corner timing. The early sign-off of the placed design in CI passes
+  its constraint checks.
 
 ## Building
 
