@@ -39,10 +39,18 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # straps at a quarter of the core pitch. At the core pitch alone the worst
 # static drop sat at the banks' supply pins. Six pairs keep every strap 0.9 um
 # or more from the pin edge in either orientation.
+# With the M5 straps alone, the largest currents still ran down the core's M7
+# straps beside the north bank row and then along M6 into the banks, so each
+# bank also gets three M7 pairs at a quarter of the core's M7 pitch, joined to
+# M6 below and to the M8 mesh above. They end 1.5 um and 2.7 um from the
+# bank's edges.
 define_pdn_grid -name banks -macro -cells fakeram_256x64 -voltage_domains CORE -halo 0.5
 add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0 -number_of_straps 6
+add_pdn_stripe -grid banks -layer M7 -width 0.544 -spacing 0.64 -pitch 5.4 -offset 1.5 -number_of_straps 3
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid banks -layers {M7 M8}
 
 pdngen
 
