@@ -27,6 +27,7 @@ routed-design repair      routed repair +16.1      0         +10.0  277      0  
 chain-end fix rebuild     routed repair +18.4      0         +10.2  887      0     --            first-full-pass.rst
 reset terms, port buffers routed repair +16.3      0         +10.2  779      0     53,997        first-full-pass.rst
 bank abstract, M5 straps  routed repair +16.7      0         +10.4  739      0     53,974        first-full-pass.rst
+bank M7 straps            routed repair +34.0      0         +10.1  744      0     53,985        first-full-pass.rst
 ========================= ============= ========== ========= ====== ======== ===== ============= ======================
 
 The synthesis area includes the 16 banks (11,236 um2); the placement area is

@@ -530,3 +530,118 @@ minutes and was stopped at the end of the session, so those items and the
 clocks item have no verdict on this layout. Gate simulation and the ``rtl``
 check were not run.
 
+
+Bank M7 straps
+--------------
+
+Commit 190778b gives each bank three VDD/VSS pairs of M7 straps at 5.4 um
+(0.544 um wide, 0.64 um apart), joined to the core's M6 straps below with
+vias at a 78 nm cut pitch and to the M8 mesh above. They end 1.5 um and
+2.7 um from the bank's edges. The routed-design repair of commit c0a9b63,
+which repairs the nets that case analysis holds, is in the same layout. The
+block was rebuilt from the power grid on 8 threads (9 minutes to GDS).
+
+The own drop trial (``make drop``) on the clock-tree database of this build,
+with the analyzer's default activity and 6.33 mW a bank:
+
+=============================================== ============ ============
+Grid                                            VDD drop     VSS drop
+=============================================== ============ ============
+bank M5 straps at 2.7 um (commit 6ede600)       4.10%        4.22%
+same, M8 and M9 at 10.8 um                      3.32%        3.03%
+same, M7 at 10.8 um over the whole core         2.75%        2.66%
+three M7 pairs over each bank (this flow)       3.07%        2.64%
+this flow, M7 at 10.8 um over the whole core    2.75%        2.46%
+this flow, M6 at 5.4 um over the whole core     2.77%        2.48%
+this flow, M5 at 5.4 um over the whole core     1.97%        2.11%
+=============================================== ============ ============
+
+The first two rows repeat the figures of the earlier trial. The rows with
+M7 at 10.8 um and with three M7 pairs per bank do not: the earlier trial
+gave 2.51% and 2.30% on VDD for them, and the cause of the difference was
+not found. With the bank straps the banks' own pins read about 2% in the
+trial, and the worst point moved to a cluster of clock buffers in the
+channel beside bank 14. The trial loads the cells at about 117 mW, against
+75 mW in the sign-off's workload run, so it weighs the cells more than the
+sign-off does. Denser core M5 straps would lower the trial further but take
+M5 tracks over the write stage's drain, where global routing already
+overflows, and were not put in the layout.
+
+=========================== ========= ========= ========== ========= ==========
+Stage                       Cells     Setup     Hold       Overflow  Router
+                            (no fill) (ps)      (ps)       (edges)   violations
+=========================== ========= ========= ========== ========= ==========
+placement                   333,882   -28.3     --         --        --
+clock tree                  369,737   +24.4     +10.0      --        --
+global route                376,309   +22.7     +10.0      744       --
+detailed route              --        +33.9     +8.2       --        0
+routed-design repair        380,947   +34.0     +10.1      --        0
+=========================== ========= ========= ========== ========= ==========
+
+Placement missed by 28.3 ps at 195 endpoints in the writer, the write
+stage and the GMP, 26 ps worse than the previous build; the clock tree's
+repair closed them. Global routing left 744 gcell edges over by 755 tracks;
+of the 564 congested spots in its report, all but three lie between x = 60
+and 160 um, over the write stage's drain. Detailed routing converged to no
+violation. The repair
+stage resized 1,768 cells and added 4,638 hold buffers. Its repair of the
+held nets found nothing to mend on this layout. Wire length is 4.21 m with
+4.81 million vias. The floorplan and keep-out wire checks pass on the
+routed design (SLVT 14.1% of 380,947 cells), and the scan shift flushes all
+16 chains of the routed netlist.
+
+Sign-off of this layout, group by group, 4 cores a run, at most two large
+runs at a time, each in a memory group of its own whose peak (page cache
+included) is given. Timing (``--only slack,parasitics,corners,electrical,clocks``,
+``build/signoff-timing``, 18.2 GB)::
+
+    FAIL  electrical   13 of 14 items passed, 8450 s
+            fail pending/*: nothing fails under the pending row dorado_ofm:electrical: remove the row
+            note: neither Liberty nor the SDC limits fanout
+    PASS  parasitics   3 of 3 items passed, 8478 s
+    PASS  slack        42 of 42 items passed, 8486 s
+    PASS  corners      11 of 11 items passed, 8486 s
+
+===================== ============ =========== ===================================================
+Mode, corner          Setup (ps)   Hold (ps)   Worst path
+===================== ============ =========== ===================================================
+``func``, slow        +41.7        +27.7       setup: client 12's period count to its error term (writer)
+``func``, typical     +196.4       +16.9       setup: ``rx_client[19]`` to the ingress register
+``func``, fast        +237.4       +9.4        hold: bank 2's write data to a read-capture scan input
+``shift``, slow       +680.9       +27.7       setup: APB address to the read-data register
+``shift``, typical    +885.4       +16.9       setup: ``presetn`` to ``apb_irq``
+``shift``, fast       +913.5       +9.4
+===================== ============ =========== ===================================================
+
+The worst paths are read from the check's setup and hold reports in
+``build/signoff-timing/timing``. Slew now passes at every mode and corner,
+so the ``dorado_ofm:electrical`` open item was removed. The clocks item of
+the same run was still in the check's single-core audit of ``func`` at the
+slow corner when the other items had ended, as in the earlier runs.
+
+Power and drop (``--only power,ir``, ``build/signoff-power``, 73 minutes,
+27 GB, the group's limit)::
+
+    PASS  power        4 of 4 items passed, 3273 s
+    FAIL  ir           2 of 3 items passed, 4373 s
+            fail pending/*: nothing fails under the pending row dorado_ofm:ir: remove the row
+    figures: power_mw=175.97
+
+The drop items read 2.21% on VDD (15.4 mV, at the clock leaf buffer
+``clkbuf_leaf_93_clk`` at (4.7, 237.3) um by the west edge) and 1.76% on
+VSS (12.3 mV, at a cell at (26.1, 282.4) um), against 3%, fed over the 19
+M9 pin shapes of each supply. The banks are no longer the worst points, and
+the ``dorado_ofm:ir`` open item was removed. Power is 176.0 mW at the
+typical corner (macros 101.3, clock 16.0, leakage 3.3 mW).
+
+Decks (``--only drc,lvs``, ``build/signoff-decks``, 54 minutes,
+26.5 GB)::
+
+    PASS  lvs          7 of 7 items passed, 864 s
+            pass opens: 0 of 386184 nets open
+    PASS  drc          3 of 3 items passed, 3236 s
+            note: the deck ran on 232 of the die's 1160 windows; --seed draws others
+            note: 132319 markers lie in 13 rules that stock blocks break too, and are not judged
+
+The new M6 to M7 and M7 to M8 vias over the banks raise no judged marker in
+the windows that the deck ran on. Other windows (``--seed``) were not run.

@@ -19,18 +19,16 @@ stage's drain into the 16 banks.
 the router's own check free of violations and setup and hold repaired on the
 routed design. The sign-off command was run group by group on that layout,
 since a whole run does not fit in the build machine's 48 GB at this size.
-Setup and hold at every mode and corner, capacitance and port buffers, equivalence, structure, crossings, routing (rules, opens and shorts), DRC, LVS, power, placement, macros and the supply grid pass. The size and the pool at full pace fail and are listed; static drop fails (3.64% against 3%), and so does slew at 21 clock-gate test-enable pins; the `rtl` check and gate simulation were not run to a verdict (below).
+Setup and hold at every mode and corner, slew, capacitance and port buffers, static drop, power, equivalence, structure, crossings, routing (rules, opens and shorts), DRC, LVS, placement, macros and the supply grid pass. The size and the pool at full pace fail and are listed; the `rtl` check, gate simulation and the timing group's clocks, sdc, constrained and exceptions items were not run to a verdict on the routed design (below).
 
 ## Targets and results
 
 Bench, coverage and mutant figures come from the twelve runs of the bench
 at commit 5270263, as CI runs them. Layout figures come from the flow of
-commit 6ede600 on the RTL of commit a8e3479 (runs/first-full-pass.rst,
-Bank abstract and bank straps), and the sign-off figures from the command
-run on that layout, group by group, with an output folder for each group.
-The picture is of that layout. Commit c0a9b63 adds the repair of the nets
-that case analysis holds to the routed-design repair stage (one buffer
-resized and one added); the sign-off has not been run on that layout.
+commit 190778b on the RTL of commit a8e3479 (runs/first-full-pass.rst,
+Bank M7 straps), and the sign-off figures from the command run on that
+layout, group by group, with an output folder for each group. The picture
+is of that layout.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -42,26 +40,26 @@ resized and one added); the sign-off has not been run on that layout.
 | Line and branch coverage | 90% | every item passes, four reasoned exclusions | met |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 (CI on commit d3c9637) | met |
 | Cells | 100,000, at most 150,000 | 286,291, buffers and ties aside (288,877 synthesized) | open |
-| Global-route overflow | none | 739 gcell edges over by 755 tracks; routability check clean | open |
+| Global-route overflow | none | 744 gcell edges over by 755 tracks; routability check clean | open |
 | Detailed routing | no violation, no antenna fault | router: 0 and 0; sign-off routing check: 0 violations, 0 of 384,310 signal nets open, 0 shorts (`build/signoff-routing`; runs/first-full-pass.rst, Bank abstract and bank straps); the kit has no antenna rules | met |
-| Setup and hold, flow's extraction | not negative | +16.7 ps, +10.4 ps after the routed-design repair | met |
-| Sign-off timing, every mode and corner | not negative | slack passes 42 of 42 items, every mode and corner (`build/signoff-timing`); worst setup +30.8 ps at the slow corner, worst hold +10.0 ps at the fast corner | met |
-| Slew, capacitance, fanout, port buffers | sign-off | capacitance and port buffers pass; slew fails at the test-enable pins of 17 to 21 write-stage clock gates at each corner, 0.451 ns against 0.32 at the slow corner, on a net of the `scan_mode` buffer chain that the routed-design repair does not repair (`build/signoff-timing`) | open |
-| Constraints, exceptions, constrained paths | sign-off | on the routed design: no verdict, the check's audit of both modes takes about 5 hours on one core; on the placed design: pass in the early sign-off (CI) | open |
+| Setup and hold, flow's extraction | not negative | +34.0 ps, +10.1 ps after the routed-design repair | met |
+| Sign-off timing, every mode and corner | not negative | slack passes 42 of 42 items, every mode and corner (`build/signoff-timing`); worst setup +41.7 ps at the slow corner, worst hold +9.4 ps at the fast corner | met |
+| Slew, capacitance, fanout, port buffers | sign-off | slew, capacitance and port buffers pass at every mode and corner; neither Liberty nor the constraints limit fanout, as the check notes (`build/signoff-timing`) | met |
+| Clocks, constraints, exceptions, constrained paths | sign-off | on the routed design: no verdict, the check's audit of both modes takes about 5 hours on one core; on the placed design: sdc, constrained and exceptions pass in the early sign-off (CI) | open |
 | Routed netlist equal to the synthesized one | sign-off | pass | met |
 | Structure of the routed netlist | sign-off | pass, five unread write-data bits listed | met |
 | Clock-domain crossings | sign-off | pass, 6 of 6 | met |
 | Layout checks: placement, macros, grid | sign-off | pass | met |
-| Power | sign-off | 176.2 mW at the typical corner on the bench's workload run, `func`, `clk` at 1 ns, 4 of 4 items pass (`build/signoff-power`; glitches left out and the banks counted only as their Liberty gives, as the check notes) | met |
-| Static drop | 3% | 3.64% on VDD (25.4 mV), 3.26% on VSS, worst at bank 12, fed over the M9 pins (`build/signoff-power`); 4.61% and 4.33% before the banks' own M5 straps | open |
-| LVS of the GDS | sign-off | pass, 7 of 7: 0 of 384,312 nets open, 0 shorts, every port labelled (`build/signoff-decks`) | met |
+| Power | sign-off | 176.0 mW at the typical corner on the bench's workload run, `func`, `clk` at 1 ns, 4 of 4 items pass (`build/signoff-power`; glitches left out and the banks counted only as their Liberty gives, as the check notes) | met |
+| Static drop | 3% | 2.21% on VDD (15.4 mV), 1.76% on VSS, fed over the M9 pins, with the banks' own M5 and M7 straps (`build/signoff-power`); 3.64% and 3.26% with the M5 straps alone | met |
+| LVS of the GDS | sign-off | pass, 7 of 7: 0 of 386,184 nets open, 0 shorts, every port labelled (`build/signoff-decks`) | met |
 | DRC of the GDS | sign-off | no judged marker in the 232 of 1,160 windows that the deck ran on, with the banks drawn from the corrected copy of their abstract (`build/signoff-decks`); other windows not run | met |
 | RTL against the routed netlist, gate simulation | sign-off | not run to a verdict (memory and time) | open |
-| SLVT share | at most 32% | 13.8% routed | met |
+| SLVT share | at most 32% | 14.1% routed | met |
 | Utilization at the floorplan, aspect | 52%, 1.4:1 | 51.4% of the frozen core, 399.168 x 285.120 um | met |
 | Keep-out, pins by edge, bank rows, 16 chains | floorplan rules | the floorplan check passes on the placed design (CI) and the routed design | met |
 | Control outputs after reset | never unknown | none unknown (`make reset-states`) | met |
-| Scan chains flush in shift | every bit at every output | 16 chains pass on the placed netlist in CI and on the routed netlist of the flow of commit 6ede600 (`make scan-shift`) | met |
+| Scan chains flush in shift | every bit at every output | 16 chains pass on the placed netlist in CI and on the routed netlist of the flow of commit 190778b (`make scan-shift`) | met |
 
 ## RTL freeze
 
@@ -85,7 +83,7 @@ Closed in this state:
   violation, a scripted setup and hold repair on the routed design, fill, and
   a GDS merged with the kit's cells. The banks are drawn from a run-time copy
   of the kit's abstract whose supply straps keep 40 nm from the signal pins,
-  and have their own M5 supply straps.
+  and have their own M5 and M7 supply straps.
 - Equivalence of the placed netlist with the RTL, the early sign-off of the
   placed design, coverage in CI, and the own checks of reset states, scan
   shift and the floorplan on the placed and the routed design, and of routed
@@ -98,19 +96,12 @@ Open (each with its figure in `signoff/pending` and `runs/`):
   groups were run one at a time.
 - With `tx_ready` held high the pool drops words within the ingress rule
   (`make bench-open`, run `aligned_full`: 10 words, peak 74 of 80).
-- Global routing leaves 739 gcell edges over capacity; detailed routing
+- Global routing leaves 744 gcell edges over capacity; detailed routing
   closes regardless.
 - The store holds 51 rounds per client, short of 256 words per client.
 - The calendar switch is not aligned to the FlexE overhead frame.
 - `make ci` took 30 minutes on commit 695b9b1 with an empty HOME while a
   sign-off run shared the machine, against the 20 aimed at.
-- Static drop is 3.64% against 3%, worst at the north bank row, which is
-  fed through the core's M7 straps at 21.6 um. M7 straps over each bank are
-  the next change (2.3% against 4.1% in the own trial, `make drop`).
-- Slew at the test-enable pins of 21 write-stage clock gates is over the
-  limit after routing, on a net that case analysis holds. The routed-design
-  repair repairs such nets from commit c0a9b63, which the sign-off has not
-  yet judged.
 - The `rtl` check and gate simulation have no verdict
   (memory and time). The timing group's clocks, sdc, constrained and
   exceptions items wait on the check's constraint audit at the slow corner
