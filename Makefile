@@ -241,9 +241,18 @@ tools:
 	done
 	@echo "Tools: all installed"
 
+# The function checks and the layout checks share no files, so they run side
+# by side, each with its own sign-off folder; each one's output is printed
+# when it ends.
+.PHONY: ci ci-function ci-layout
 ci: tools $(BANK_LEF)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	$(MAKE) -j2 --output-sync=recurse ci-function ci-layout
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function
 	$(MAKE) reset-states
+
+ci-layout:
 	$(MAKE) place
 	$(MAKE) scan-shift
 	$(MAKE) equivalence
