@@ -617,7 +617,8 @@ The worst paths are read from the check's setup and hold reports in
 ``build/signoff-timing/timing``. Slew now passes at every mode and corner,
 so the ``dorado_ofm:electrical`` open item was removed. The clocks item of
 the same run was still in the check's single-core audit of ``func`` at the
-slow corner when the other items had ended, as in the earlier runs.
+slow corner when the other items had ended, as in the earlier runs; the
+run was stopped at 158 minutes, so clocks has no verdict on this layout.
 
 Power and drop (``--only power,ir``, ``build/signoff-power``, 73 minutes,
 27 GB, the group's limit)::
@@ -645,3 +646,25 @@ Decks (``--only drc,lvs``, ``build/signoff-decks``, 54 minutes,
 
 The new M6 to M7 and M7 to M8 vias over the banks raise no judged marker in
 the windows that the deck ran on. Other windows (``--seed``) were not run.
+
+Logic and layout (``--only size,equiv,structure,crossings,placement,macros,grid``,
+``build/signoff-logic``, 20 minutes, 12.2 GB)::
+
+    OPEN  size         1 of 2 items passed, 91 s
+    PASS  structure    7 of 7 items passed, 194 s
+    PASS  equiv        6 of 6 items passed, 324 s
+    PASS  placement    4 of 4 items passed, 397 s
+    PASS  grid         7 of 7 items passed, 593 s
+    PASS  macros       7 of 7 items passed, 1175 s
+    PASS  crossings    6 of 6 items passed, 1198 s
+    figures: synth_cells=2.8886e+05 die_area_um2=1.1381e+05 core_area_um2=1.1087e+05 cell_area_um2=53985
+
+Routing (``--only routing``, ``build/signoff-routing``, 61 minutes, 23.7
+GB)::
+
+    PASS  routing      6 of 6 items passed, 3643 s
+            pass opens: 0 of 386182 signal nets open
+            pass rules: 0 violations
+            pass shorts: 0 shorts
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    figures: wire_length_um=4.2134e+06

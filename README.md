@@ -41,7 +41,7 @@ is of that layout.
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 (CI on commit d3c9637) | met |
 | Cells | 100,000, at most 150,000 | 286,291, buffers and ties aside (288,877 synthesized) | open |
 | Global-route overflow | none | 744 gcell edges over by 755 tracks; routability check clean | open |
-| Detailed routing | no violation, no antenna fault | router: 0 and 0; sign-off routing check: 0 violations, 0 of 384,310 signal nets open, 0 shorts (`build/signoff-routing`; runs/first-full-pass.rst, Bank abstract and bank straps); the kit has no antenna rules | met |
+| Detailed routing | no violation, no antenna fault | router: 0 and 0; sign-off routing check: 0 violations, 0 of 386,182 signal nets open, 0 shorts (`build/signoff-routing`; runs/first-full-pass.rst, Bank M7 straps); the kit has no antenna rules | met |
 | Setup and hold, flow's extraction | not negative | +34.0 ps, +10.1 ps after the routed-design repair | met |
 | Sign-off timing, every mode and corner | not negative | slack passes 42 of 42 items, every mode and corner (`build/signoff-timing`); worst setup +41.7 ps at the slow corner, worst hold +9.4 ps at the fast corner | met |
 | Slew, capacitance, fanout, port buffers | sign-off | slew, capacitance and port buffers pass at every mode and corner; neither Liberty nor the constraints limit fanout, as the check notes (`build/signoff-timing`) | met |
@@ -106,10 +106,11 @@ Open (each with its figure in `signoff/pending` and `runs/`):
   (memory and time). The timing group's clocks, sdc, constrained and
   exceptions items wait on the check's constraint audit at the slow corner
   of each mode, which took 2.4 hours for `func` alone on one core; neither
-  of two runs reached the `shift` audit's end, and a run of sdc, constrained
-  and exceptions alone on the current layout was stopped after 98 minutes
-  of per-corner timing. The early sign-off of the placed design in CI passes
-  its constraint checks.
+  of two runs reached the `shift` audit's end. On the current layout the
+  clocks item was still in the `func` audit when its run was stopped at 158
+  minutes, and a run of sdc, constrained and exceptions alone on the
+  previous layout was stopped after 98 minutes of per-corner timing. The
+  early sign-off of the placed design in CI passes its constraint checks.
 
 ## Building
 
@@ -120,7 +121,7 @@ versions and which step each runs are listed in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of the lock, design, bench, coverage and mutants, the reset-state check, the flow through placement, the scan shift, equivalence, early sign-off and the floorplan check |
+| `make ci` | the test command: sign-off of the lock, design, bench, coverage and mutants and the reset-state check, side by side with the flow through placement, the scan shift, equivalence, early sign-off and the floorplan check |
 | `make synth` | synthesis to `build/synth/dorado_ofm.v` |
 | `make place` | floorplan, power grid, scan, placement, one database per stage in `build/flow/` |
 | `make cts`, `make groute` | clock tree, global route |
