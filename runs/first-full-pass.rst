@@ -644,8 +644,16 @@ Decks (``--only drc,lvs``, ``build/signoff-decks``, 54 minutes,
             note: the deck ran on 232 of the die's 1160 windows; --seed draws others
             note: 132319 markers lie in 13 rules that stock blocks break too, and are not judged
 
+A second draw of windows (``--only drc --seed 2``, ``build/signoff-drc2``,
+49 minutes)::
+
+    PASS  drc          3 of 3 items passed, 2963 s
+            note: the deck ran on 232 of the die's 1160 windows; --seed draws others
+            note: 128525 markers lie in 15 rules that stock blocks break too, and are not judged
+
 The new M6 to M7 and M7 to M8 vias over the banks raise no judged marker in
-the windows that the deck ran on. Other windows (``--seed``) were not run.
+the windows of either draw. The two draws may share windows, and the other
+windows were not run.
 
 Logic and layout (``--only size,equiv,structure,crossings,placement,macros,grid``,
 ``build/signoff-logic``, 20 minutes, 12.2 GB)::

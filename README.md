@@ -53,7 +53,7 @@ is of that layout.
 | Power | sign-off | 176.0 mW at the typical corner on the bench's workload run, `func`, `clk` at 1 ns, 4 of 4 items pass (`build/signoff-power`; glitches left out and the banks counted only as their Liberty gives, as the check notes) | met |
 | Static drop | 3% | 2.21% on VDD (15.4 mV), 1.76% on VSS, fed over the M9 pins, with the banks' own M5 and M7 straps (`build/signoff-power`); 3.64% and 3.26% with the M5 straps alone | met |
 | LVS of the GDS | sign-off | pass, 7 of 7: 0 of 386,184 nets open, 0 shorts, every port labelled (`build/signoff-decks`) | met |
-| DRC of the GDS | sign-off | no judged marker in the 232 of 1,160 windows that the deck ran on, with the banks drawn from the corrected copy of their abstract (`build/signoff-decks`); other windows not run | met |
+| DRC of the GDS | sign-off | no judged marker in either of two draws of 232 of the 1,160 windows (default and `--seed 2`), with the banks drawn from the corrected copy of their abstract (`build/signoff-decks`, `build/signoff-drc2`); the draws may overlap, other windows not run | met |
 | RTL against the routed netlist, gate simulation | sign-off | not run to a verdict (memory and time) | open |
 | SLVT share | at most 32% | 14.1% routed | met |
 | Utilization at the floorplan, aspect | 52%, 1.4:1 | 51.4% of the frozen core, 399.168 x 285.120 um | met |
