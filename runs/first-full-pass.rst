@@ -676,3 +676,13 @@ GB)::
             pass shorts: 0 shorts
             note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
     figures: wire_length_um=4.2134e+06
+
+From commit ff6b351, ``make ci`` runs its function checks (lock, design,
+bench, coverage, mutants and the reset states) beside the flow through
+placement, the scan shift, equivalence, the early sign-off and the
+floorplan check. On a clean checkout of that commit with an empty HOME and
+no other run on the machine it passed in 22 minutes, at most 38 GB (page
+cache included): the function half took 13 minutes and the early sign-off
+15. Its placement of this flow misses by 28.3 ps before the clock tree, as
+above. A run of the ``rtl`` check alone was then started on the routed
+netlist.

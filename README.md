@@ -100,8 +100,10 @@ Open (each with its figure in `signoff/pending` and `runs/`):
   closes regardless.
 - The store holds 51 rounds per client, short of 256 words per client.
 - The calendar switch is not aligned to the FlexE overhead frame.
-- `make ci` took 30 minutes on commit 695b9b1 with an empty HOME while a
-  sign-off run shared the machine, against the 20 aimed at.
+- `make ci` took 22 minutes on a clean checkout of commit ff6b351 with an
+  empty HOME and the machine to itself (38 GB at most, page cache
+  included), against the 20 aimed at. Its function checks now run beside
+  the flow, so the flow through the early sign-off sets its length.
 - The `rtl` check and gate simulation have no verdict
   (memory and time). The timing group's clocks, sdc, constrained and
   exceptions items wait on the check's constraint audit at the slow corner
