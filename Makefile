@@ -252,12 +252,12 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function
 	$(MAKE) reset-states
 
+# After placement the scan shift, equivalence, early sign-off and floorplan
+# check read the placed design and write separate folders, so they run side
+# by side as well; the early sign-off is the longest of them.
 ci-layout:
 	$(MAKE) place
-	$(MAKE) scan-shift
-	$(MAKE) equivalence
-	$(MAKE) early
-	$(MAKE) check
+	$(MAKE) -j4 --output-sync=recurse scan-shift equivalence early check
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
