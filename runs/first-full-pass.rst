@@ -700,4 +700,19 @@ clock, edge and reset, and all 1,200 bank inputs are proved equal to the
 RTL; the seven bits of the write stage's occupancy count were left
 undecided by the proof and show no difference in 64 random runs of 20,000
 cycles. The earlier attempt had been stopped at 26 GB. The
-``dorado_ofm:rtl`` open item was removed. Gate simulation was not run.
+``dorado_ofm:rtl`` open item was removed.
+
+Gate simulation (``--only gatesim``, ``build/signoff-gatesim``, 24 minutes,
+8 cores, at most 16 GB with page cache, the group's limit) ran the bench's
+twelve runs on the synthesized netlist and on the routed netlist of this
+layout, each from three random starts and from all ones::
+
+    PASS  gatesim      24 of 24 items passed, 1458 s
+            pass synth/test=workload: passes from seed1, seed2, seed3, ones
+            pass final/test=workload: passes from seed1, seed2, seed3, ones
+            pass final/test=aligned: passes from seed1, seed2, seed3, ones
+            pass final/test=reset_core: passes from seed1, seed2, seed3, ones
+
+The lines above are four of the 24; every other run passes in the same way.
+The ``aligned_full`` run is not among the bench's twelve runs and was not
+simulated on the netlists.

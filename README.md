@@ -19,7 +19,7 @@ stage's drain into the 16 banks.
 the router's own check free of violations and setup and hold repaired on the
 routed design. The sign-off command was run group by group on that layout,
 since a whole run does not fit in the build machine's 48 GB at this size.
-Setup and hold at every mode and corner, slew, capacitance and port buffers, static drop, power, the routed netlist against the RTL, equivalence, structure, crossings, routing (rules, opens and shorts), DRC, LVS, placement, macros and the supply grid pass. The size and the pool at full pace fail and are listed; gate simulation and the timing group's clocks, sdc, constrained and exceptions items were not run to a verdict on the routed design (below).
+Setup and hold at every mode and corner, slew, capacitance and port buffers, static drop, power, the routed netlist against the RTL, equivalence, structure, crossings, routing (rules, opens and shorts), DRC, LVS, placement, macros and the supply grid pass. Gate simulation of the synthesized and the routed netlists passes. The size and the pool at full pace fail and are listed; the timing group's clocks, sdc, constrained and exceptions items were not run to a verdict on the routed design (below).
 
 ## Targets and results
 
@@ -55,7 +55,7 @@ is of that layout.
 | LVS of the GDS | sign-off | pass, 7 of 7: 0 of 386,184 nets open, 0 shorts, every port labelled (`build/signoff-decks`) | met |
 | DRC of the GDS | sign-off | no judged marker in either of two draws of 232 of the 1,160 windows (default and `--seed 2`), with the banks drawn from the corrected copy of their abstract (`build/signoff-decks`, `build/signoff-drc2`); the draws may overlap, other windows not run | met |
 | RTL against the routed netlist | sign-off | pass: 569 of 569 outputs, 50,043 of 50,050 registers' next states, every clock, reset and bank input proved; the 7 bits of the write stage's occupancy count rest on 64 random runs of 20,000 cycles with no difference, so it is not a full proof, as the check notes (`build/signoff-rtl`, 37 minutes, 35 GB) | met |
-| Gate simulation | sign-off | not run | open |
+| Gate simulation | sign-off | pass: the twelve runs on the synthesized and the routed netlist, each from three random starts and from all ones, 24 of 24 items (`build/signoff-gatesim`, 24 minutes) | met |
 | SLVT share | at most 32% | 14.1% routed | met |
 | Utilization at the floorplan, aspect | 52%, 1.4:1 | 51.4% of the frozen core, 399.168 x 285.120 um | met |
 | Keep-out, pins by edge, bank rows, 16 chains | floorplan rules | the floorplan check passes on the placed design (CI) and the routed design | met |
@@ -105,7 +105,7 @@ Open (each with its figure in `signoff/pending` and `runs/`):
   empty HOME and the machine to itself (38 GB at most, page cache
   included), against the 20 aimed at. Its function checks now run beside
   the flow, so the flow through the early sign-off sets its length.
-- Gate simulation has no verdict (not run). The timing group's clocks, sdc, constrained and
+- The timing group's clocks, sdc, constrained and
   exceptions items wait on the check's constraint audit at the slow corner
   of each mode, which took 2.4 hours for `func` alone on one core; neither
   of two runs reached the `shift` audit's end. On the current layout the
