@@ -252,12 +252,14 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function
 	$(MAKE) reset-states
 
-# After placement the scan shift, equivalence, early sign-off and floorplan
-# check read the placed design and write separate folders, so they run side
-# by side as well; the early sign-off is the longest of them.
+# After placement the scan shift, early sign-off and floorplan check read the
+# placed design and write separate folders, so they run side by side.
+# Equivalence runs alone before them because its checker gave no answer
+# when it shared the cores with the early sign-off.
 ci-layout:
 	$(MAKE) place
-	$(MAKE) -j4 --output-sync=recurse scan-shift equivalence early check
+	$(MAKE) equivalence
+	$(MAKE) -j3 --output-sync=recurse scan-shift early check
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
