@@ -244,7 +244,7 @@ tools:
 # The function checks and the layout checks share no files, so they run side
 # by side, each with its own sign-off folder; each one's output is printed
 # when it ends.
-.PHONY: ci ci-function ci-layout
+.PHONY: ci ci-function ci-layout ci-placed
 ci: tools $(BANK_LEF)
 	$(MAKE) -j2 --output-sync=recurse ci-function ci-layout
 
@@ -252,14 +252,19 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function
 	$(MAKE) reset-states
 
-# After placement the scan shift, early sign-off and floorplan check read the
-# placed design and write separate folders, so they run side by side.
-# Equivalence runs alone before them because its checker gave no answer
-# when it shared the cores with the early sign-off.
+# After placement the early sign-off runs beside the other checks of the
+# placed design, which read it and write separate folders. Equivalence
+# starts last, after the floorplan check. Its checker once left out its
+# hint ladder and gave no answer when it started with the early sign-off
+# in a memory group at its limit.
 ci-layout:
 	$(MAKE) place
+	$(MAKE) -j2 --output-sync=recurse early ci-placed
+
+ci-placed:
+	$(MAKE) scan-shift
+	$(MAKE) check
 	$(MAKE) equivalence
-	$(MAKE) -j3 --output-sync=recurse scan-shift early check
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
