@@ -318,7 +318,7 @@ This derivation counts a single burst. With ``tx_ready`` held high and the
 aligned placement at 318 words per period, the bursts repeat every four
 rounds while no bank has a spare write cycle, and the ``aligned_full`` run
 (``make bench-open``) drops 10 words in the pool at a peak of 74. The pool
-is therefore not yet sized for full pace (see Open items).
+is therefore not sized for full pace (see Open items).
 
 Reset and clock domains
 -----------------------
@@ -463,8 +463,12 @@ Open items
   name 100,000 and allow 1.5 times that (see Size).
 * At full pace (``tx_ready`` held high) the pool drops words within the
   ingress rule. The ``aligned_full`` run drops 10 words at a peak of 74 of 80,
-  and the clients underflow after it. A drain rule or pool depth derived for
-  repeated bursts is needed, which is an RTL change after the freeze.
+  and the clients underflow after it. At full pace no bank has a spare write
+  cycle, so the backlog that the start of a placement builds never drains.
+  The worst case within the rule is estimated at 184 to 280 entries, and no
+  pick order lowers it. Closing the item needs a rate rule that bounds the
+  clients by the line rate at full pace, which leaves the banks spare write
+  cycles (the record of the pool trial at full pace gives the derivation).
 * The store gives each client 51 rounds of its positions: 255 words for a
   client of five slots and 51 words for a client of one slot, against the 256
   words per client asked for at 16 clients. No bank map of 16 single-port

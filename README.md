@@ -96,7 +96,11 @@ Open (each with its figure in `signoff/pending` and `runs/`):
   section). At this size a whole sign-off run does not fit in 48 GB, so the
   groups were run one at a time.
 - With `tx_ready` held high the pool drops words within the ingress rule
-  (`make bench-open`, run `aligned_full`: 10 words, peak 74 of 80).
+  (`make bench-open`, run `aligned_full`: 10 words, peak 74 of 80). At full
+  pace the banks have no spare write cycle, so no pool depth the block can
+  afford or pick order holds the worst case; a trial at 128 entries held
+  this run's nominal periods for 57,257 more cells and was not kept
+  (runs/pool-full-pace.rst). The rate rule at full pace needs a decision.
 - Global routing leaves 744 gcell edges over capacity; detailed routing
   closes regardless.
 - The store holds 51 rounds per client, short of 256 words per client.
