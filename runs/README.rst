@@ -36,3 +36,6 @@ Overflow counts gcell edges over capacity after global routing. DRC counts
 the router's own violations after detailed routing. The routed rows time the
 flow's extraction with the kit's typical rules; the sign-off figures are in
 the record of the first full pass.
+
+The trial of a deeper write pool for full pace ran the bench and synthesis
+alone, without layout, and is recorded in pool-full-pace.rst.
