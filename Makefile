@@ -210,6 +210,25 @@ check-final: $(FLOW_DIR)/9_final.def
 	@grep -E '^(Check|  ok|  FAIL)' $(FLOW_DIR)/check_final.log
 	python3 scripts/check_keepout_wires.py --def $(FLOW_DIR)/9_final.def
 
+# Clock arrival at the port registers and clock pin slew of the routed design
+# This stands in for the sign-off's clock item, whose run outlasts the build
+# machine's window at this size. The corners run side by side.
+PORT_CLOCKS_DEF ?= $(FLOW_DIR)/9_final.def
+PORT_CLOCKS_DIR = $(FLOW_DIR)/port_clocks
+.PHONY: check-port-clocks
+check-port-clocks: $(PORT_CLOCKS_DEF) $(BANK_LEF)
+	@mkdir -p $(PORT_CLOCKS_DIR)
+	@status=0; jobs=""; \
+	for corner in SS TT FF; do \
+	  CHECK_CORNER=$$corner CHECK_DEF=$(PORT_CLOCKS_DEF) CHECK_SPEF=$(PORT_CLOCKS_DIR)/$$corner.spef \
+	    PLATFORM_DIR=$(PLATFORM_DIR) BANK_LEF=$(BANK_LEF) \
+	    openroad -no_init -threads 4 -exit scripts/check_port_clocks.tcl > $(PORT_CLOCKS_DIR)/$$corner.log 2>&1 & \
+	  jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	for corner in SS TT FF; do grep -E '^(Check|  ok|  info|  FAIL|Error)' $(PORT_CLOCKS_DIR)/$$corner.log; done; \
+	exit $$status
+
 # Sign-off of the routed block
 # The block is flat, so there is no timing across a hierarchy to check. The
 # project's own checks follow the sign-off command: reset states in four-state
