@@ -232,8 +232,8 @@ check-port-clocks: $(PORT_CLOCKS_DEF) $(BANK_LEF)
 # Sign-off of the routed block
 # The block is flat, so there is no timing across a hierarchy to check. The
 # project's own checks follow the sign-off command: reset states in four-state
-# simulation, the scan shift of the routed netlist and the routed design's
-# keep-out, pin sides and threshold mix.
+# simulation, the scan shift of the routed netlist, the routed design's
+# keep-out, pin sides and threshold mix, and the port registers' clocks.
 .PHONY: signoff
 SIGNOFF_JOBS ?= 4
 signoff: gds
@@ -241,6 +241,7 @@ signoff: gds
 	$(MAKE) reset-states
 	$(MAKE) scan-shift SCAN_SHIFT_NETLIST=$(FLOW_DIR)/9_final.v
 	$(MAKE) check-final
+	$(MAKE) check-port-clocks
 	@python3 -c 'import json, sys; verdict = json.load(open("build/signoff/dorado_ofm/report.json"))["verdict"]; \
 	  print("Sign-off: verdict", verdict); sys.exit(verdict != "PASS")'
 
