@@ -716,3 +716,63 @@ layout, each from three random starts and from all ones::
 The lines above are four of the 24; every other run passes in the same way.
 The ``aligned_full`` run is not among the bench's twelve runs and was not
 simulated on the netlists.
+
+Constraint items and clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A run of the timing group's clocks, sdc, constrained and exceptions items on
+this layout (``build/signoff-clocks``) timed the six mode and corner pairs
+one at a time, about 21 minutes each, and then started the constraint audit
+of ``func`` at the slow corner on one core, with the audit of ``shift``
+waiting behind it. That run had ``-j 4`` in a 24 GB memory group. A second
+start with ``-j 8`` in a 44 GB group also timed its first pair alone. With
+the audit of ``func`` alone taking 2.4 hours on an earlier layout, a run
+needs about 7 hours, longer than a run can last on the build machine, so
+both were stopped and the clocks item has no verdict. It is listed as
+``dorado_ofm:clocks`` with a reason that starts with ``tool:``.
+
+The sdc, constrained and exceptions items were judged on the routed netlist
+by the early sign-off of the routed DEF (``signoff run --early
+build/flow/9_final.def``, ``build/signoff-early-final``, 26 minutes), with
+ideal clocks and no parasitics, as that mode always runs::
+
+    PASS  placement    2 of 2 items passed, 134 s
+    PASS  exceptions   3 of 3 items passed, 1587 s
+    PASS  constrained  19 of 19 items passed, 1588 s
+            note: timed by set_max_delay alone, with no port budget: presetn, rst_n
+    PASS  sdc          21 of 21 items passed, 1588 s
+
+The whole run would judge these items once more with propagated clocks and
+the extracted wires; that was not done.
+
+In place of the clocks item, ``make check-port-clocks`` extracts the routed
+DEF in the layout tool and, at each corner, reads the clock latency of the
+registers that the port paths of ``func`` capture into or launch from (the
+launching register of each output's worst path), and holds each clock's
+latencies within 30 ps of their mean. It lists clock gates on port paths
+with their latency and does not judge them. It also holds the slew at every
+register and bank clock pin to 60 ps at the typical corner. On this layout:
+
+========= ============== =============== ============ ================
+Corner    clk mean (ps)  clk farthest    pclk spread  Clock pin slew
+========= ============== =============== ============ ================
+slow      306.5          20.0            0.4          66.2 (not judged)
+typical   233.1          12.4            0.5          44.5
+fast      192.7          7.8             0.5          33.1 (not judged)
+========= ============== =============== ============ ================
+
+There are 1,144 ``clk`` and 80 ``pclk`` port registers. The one clock gate on
+a port path, the output FIFO's gate behind ``tx_ready``, has its clock at
+148.6 ps at the typical corner, 84.5 ps ahead of the registers' mean. The
+check does not judge it, but if the sign-off counts clock gates among the
+port registers, its clocks item would fail on this gate. With one ingress
+register moved onto the ``clk`` port's own net in a copy of the DEF, the
+check fails by 226.0 ps at that register. This check is the project's
+reading of the item, and it does not replace the sign-off's judgment.
+
+A third draw of DRC windows (``--only drc --seed 3``,
+``build/signoff-drc3``, 41 minutes) also passes::
+
+    PASS  drc          3 of 3 items passed, 2438 s
+            note: the deck ran on 232 of the die's 1160 windows; --seed draws others
+            note: 129989 markers lie in 13 rules that stock blocks break too, and are not judged

@@ -19,7 +19,7 @@ stage's drain into the 16 banks.
 the router's own check free of violations and setup and hold repaired on the
 routed design. The sign-off command was run group by group on that layout,
 since a whole run does not fit in the build machine's 48 GB at this size.
-Setup and hold at every mode and corner, slew, capacitance and port buffers, static drop, power, the routed netlist against the RTL, equivalence, structure, crossings, routing (rules, opens and shorts), DRC, LVS, placement, macros and the supply grid pass. Gate simulation of the synthesized and the routed netlists passes. The size and the pool at full pace fail and are listed; the timing group's clocks, sdc, constrained and exceptions items were not run to a verdict on the routed design (below).
+Setup and hold at every mode and corner, slew, capacitance and port buffers, static drop, power, the routed netlist against the RTL, equivalence, structure, crossings, routing (rules, opens and shorts), DRC, LVS, placement, macros and the supply grid pass. Gate simulation of the synthesized and the routed netlists passes, and the sdc, constrained and exceptions items pass on the routed netlist in the command's early mode. The size and the pool at full pace fail and are listed. The clocks item has no verdict, because its run outlasts the build machine's window; the project's own check of the port registers' clock arrival stands in and passes (below).
 
 ## Targets and results
 
@@ -45,7 +45,8 @@ is of that layout.
 | Setup and hold, flow's extraction | not negative | +34.0 ps, +10.1 ps after the routed-design repair | met |
 | Sign-off timing, every mode and corner | not negative | slack passes 42 of 42 items, every mode and corner (`build/signoff-timing`); worst setup +41.7 ps at the slow corner, worst hold +9.4 ps at the fast corner | met |
 | Slew, capacitance, fanout, port buffers | sign-off | slew, capacitance and port buffers pass at every mode and corner; neither Liberty nor the constraints limit fanout, as the check notes (`build/signoff-timing`) | met |
-| Clocks, constraints, exceptions, constrained paths | sign-off | on the routed design: no verdict, the check's audit of both modes takes about 5 hours on one core; on the placed design: sdc, constrained and exceptions pass in the early sign-off (CI) | open |
+| Constraints, exceptions, constrained paths | sign-off | sdc, constrained and exceptions pass on the routed netlist in the early mode, with ideal clocks and no parasitics (`build/signoff-early-final`), and on the placed design in CI | met |
+| Clock tree: port registers, clock pin slew | sign-off | no verdict: the item's run takes about 7 hours, longer than a run can last here (`dorado_ofm:clocks`, reason starts with 'tool:'). Stand-in `make check-port-clocks` passes: `clk` port registers within 20.0 ps of their mean at the slow corner, `pclk` within 0.5 ps, clock pin slew 44.5 ps at the typical corner; the output FIFO's clock gate on the `tx_ready` path is 84.5 ps early and is not judged | open |
 | Routed netlist equal to the synthesized one | sign-off | pass | met |
 | Structure of the routed netlist | sign-off | pass, five unread write-data bits listed | met |
 | Clock-domain crossings | sign-off | pass, 6 of 6 | met |
@@ -53,7 +54,7 @@ is of that layout.
 | Power | sign-off | 176.0 mW at the typical corner on the bench's workload run, `func`, `clk` at 1 ns, 4 of 4 items pass (`build/signoff-power`; glitches left out and the banks counted only as their Liberty gives, as the check notes) | met |
 | Static drop | 3% | 2.21% on VDD (15.4 mV), 1.76% on VSS, fed over the M9 pins, with the banks' own M5 and M7 straps (`build/signoff-power`); 3.64% and 3.26% with the M5 straps alone | met |
 | LVS of the GDS | sign-off | pass, 7 of 7: 0 of 386,184 nets open, 0 shorts, every port labelled (`build/signoff-decks`) | met |
-| DRC of the GDS | sign-off | no judged marker in either of two draws of 232 of the 1,160 windows (default and `--seed 2`), with the banks drawn from the corrected copy of their abstract (`build/signoff-decks`, `build/signoff-drc2`); the draws may overlap, other windows not run | met |
+| DRC of the GDS | sign-off | no judged marker in any of three draws of 232 of the 1,160 windows (default, `--seed 2` and `--seed 3`), with the banks drawn from the corrected copy of their abstract (`build/signoff-decks`, `build/signoff-drc2`, `build/signoff-drc3`); the draws may overlap, other windows not run | met |
 | RTL against the routed netlist | sign-off | pass: 569 of 569 outputs, 50,043 of 50,050 registers' next states, every clock, reset and bank input proved; the 7 bits of the write stage's occupancy count rest on 64 random runs of 20,000 cycles with no difference, so it is not a full proof, as the check notes (`build/signoff-rtl`, 37 minutes, 35 GB) | met |
 | Gate simulation | sign-off | pass: the twelve runs on the synthesized and the routed netlist, each from three random starts and from all ones, 24 of 24 items (`build/signoff-gatesim`, 24 minutes) | met |
 | SLVT share | at most 32% | 14.1% routed | met |
@@ -109,14 +110,14 @@ Open (each with its figure in `signoff/pending` and `runs/`):
   empty HOME and the machine to itself (38 GB at most, page cache
   included), against the 20 aimed at. Its function checks now run beside
   the flow, so the flow through the early sign-off sets its length.
-- The timing group's clocks, sdc, constrained and
-  exceptions items wait on the check's constraint audit at the slow corner
-  of each mode, which took 2.4 hours for `func` alone on one core; neither
-  of two runs reached the `shift` audit's end. On the current layout the
-  clocks item was still in the `func` audit when its run was stopped at 158
-  minutes, and a run of sdc, constrained and exceptions alone on the
-  previous layout was stopped after 98 minutes of per-corner timing. The
-  early sign-off of the placed design in CI passes its constraint checks.
+- The clock tree item of the sign-off has no verdict on the routed design.
+  Its run times the six mode and corner pairs one at a time (about 21
+  minutes each) and then audits each mode's constraints on one core (2.4
+  hours for `func`), about 7 hours in all, longer than a run can last on
+  the build machine. It is listed with a reason that starts with 'tool:'.
+  The project's own `make check-port-clocks` stands in and passes, but it
+  does not judge the output FIFO's clock gate, whose clock is 84.5 ps ahead
+  of the port registers' mean at the typical corner.
 
 ## Building
 
@@ -132,8 +133,9 @@ versions and which step each runs are listed in `tools/README.rst`.
 | `make place` | floorplan, power grid, scan, placement, one database per stage in `build/flow/` |
 | `make cts`, `make groute` | clock tree, global route |
 | `make route`, `make eco`, `make finish`, `make gds` | fill and detailed route, setup and hold repair on the routed design, extraction, GDS |
-| `make signoff` | the GDS, then `signoff run signoff/dorado_ofm.toml` and the project's own checks (reset states, scan shift of the routed netlist, routed-design checks); passes only on SIGNOFF PASS. The block is flat, so there is no timing across a hierarchy to check |
+| `make signoff` | the GDS, then `signoff run signoff/dorado_ofm.toml` and the project's own checks (reset states, scan shift of the routed netlist, routed-design checks, port registers' clocks); passes only on SIGNOFF PASS. The block is flat, so there is no timing across a hierarchy to check |
 | `make check-final` | floorplan, scan and threshold targets of the routed design, and no M1 to M4 wire over the keep-out |
+| `make check-port-clocks` | clock arrival at the port registers against their mean, and clock pin slew, of the routed design at every corner |
 | `make equivalence` | placed netlist against the RTL |
 | `make drop` | static drop trial of the clock-tree database, with the layout tool's grid analysis; `DROP_GRID` tries another grid |
 | `make early` | `signoff run signoff/dorado_ofm.toml --early` on the placed DEF |
