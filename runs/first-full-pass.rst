@@ -776,3 +776,27 @@ A third draw of DRC windows (``--only drc --seed 3``,
     PASS  drc          3 of 3 items passed, 2438 s
             note: the deck ran on 232 of the die's 1160 windows; --seed draws others
             note: 129989 markers lie in 13 rules that stock blocks break too, and are not judged
+
+From commit 3c9699c, ``make ci`` runs the scan shift, the floorplan check
+and then equivalence beside the early sign-off, instead of before and after
+it. On clean checkouts with an empty HOME:
+
+============ ================================================ ==========
+Commit       Machine                                          make ci
+============ ================================================ ==========
+ff6b351      no other run                                     22 min
+75d0a68      beside a one-core sign-off run, equivalence      20.5 min
+             before the early sign-off
+a7a94b1      beside a one-core sign-off run                   18.0 min
+bd39134      no other run, 40 GB memory group filled          21.4 min
+============ ================================================ ==========
+
+Commit a7a94b1 was amended into 3c9699c, which differs from it only in a
+comment of the Makefile. In the last run the early sign-off took 18 minutes
+after placement, against 15 in the runs before, and the mutants 505 s
+against 390 to 415; the cause of the spread was not found. A first attempt
+that started equivalence together with the early sign-off, in a 20 GB
+memory group on a machine shared with a sign-off run and another job, ended
+with no answer from the checker after 16 minutes. The checker reported that
+it had left out its hint ladder for lack of time, memory or disk. CI stays
+over the 20 minutes aimed at, and ``ci_time`` stays open.

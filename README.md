@@ -106,10 +106,12 @@ Open (each with its figure in `signoff/pending` and `runs/`):
   closes regardless.
 - The store holds 51 rounds per client, short of 256 words per client.
 - The calendar switch is not aligned to the FlexE overhead frame.
-- `make ci` took 22 minutes on a clean checkout of commit ff6b351 with an
-  empty HOME and the machine to itself (38 GB at most, page cache
-  included), against the 20 aimed at. Its function checks now run beside
-  the flow, so the flow through the early sign-off sets its length.
+- `make ci` took 21 minutes on a clean checkout of commit bd39134 with an
+  empty HOME and the machine to itself (it filled a 40 GB memory group,
+  page cache included), against the 20 aimed at; two runs beside a
+  one-core sign-off run took 18 and 20.5 minutes. The placed design's checks
+  now run beside the early sign-off, whose constraint audit sets the
+  length.
 - The clock tree item of the sign-off has no verdict on the routed design.
   Its run times the six mode and corner pairs one at a time (about 21
   minutes each) and then audits each mode's constraints on one core (2.4
