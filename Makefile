@@ -25,11 +25,13 @@ all: place
 # Stamps
 # A stamp holds the hash of its inputs and is rewritten only when that hash
 # changes, so a stage reruns when the content of an input changes, not its date.
+# Each make writes its own scratch hash, because two makes side by side in CI
+# check the same stamps and shared scratch files made them see false changes.
 define stamp
 $(STAMP_DIR)/$(1).hash: $(2) FORCE
 	@mkdir -p $(STAMP_DIR)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Stamp: $(1) inputs changed"; fi
+	@scratch=$$$$(mktemp $$@.XXXXXX); sha256sum $(2) > $$$$scratch; \
+	if cmp -s $$$$scratch $$@; then rm $$$$scratch; else mv $$$$scratch $$@; echo "Stamp: $(1) inputs changed"; fi
 endef
 
 $(eval $(call stamp,synth,design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk))
