@@ -270,23 +270,26 @@ tools:
 ci: tools $(BANK_LEF)
 	$(MAKE) -j2 --output-sync=recurse ci-function ci-layout
 
+# Run the function checks at a lower priority, because synthesis, placement
+# and the early sign-off set the length of CI and the cores are shared.
+CI_NICE = nice -n 10
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function
-	$(MAKE) reset-states
+	$(CI_NICE) signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function
+	$(CI_NICE) $(MAKE) reset-states
 
 # After placement the early sign-off runs beside the other checks of the
-# placed design, which read it and write separate folders. Equivalence
-# starts last, after the floorplan check. Its checker once left out its
-# hint ladder and gave no answer when it started with the early sign-off
-# in a memory group at its limit.
+# placed design, which read it and write separate folders, at a lower
+# priority. Equivalence starts last, after the floorplan check. Its checker
+# once left out its hint ladder and gave no answer when it started with the
+# early sign-off in a memory group at its limit.
 ci-layout:
 	$(MAKE) place
 	$(MAKE) -j2 --output-sync=recurse early ci-placed
 
 ci-placed:
-	$(MAKE) scan-shift
-	$(MAKE) check
-	$(MAKE) equivalence
+	$(CI_NICE) $(MAKE) scan-shift
+	$(CI_NICE) $(MAKE) check
+	$(CI_NICE) $(MAKE) equivalence
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
