@@ -877,8 +877,18 @@ module dorado_ofm_tb;
   // Within the rule (pileup 0): 16 clients lined up on four banks with leads three rounds apart.
   // Beyond the rule (pileup 1): 16 clients lined up on one bank with leads 15 rounds apart, so
   // that 80 words meet on bank 0 and the pool must fill, drop words and restart their clients.
-  // Clients of the aligned test send this many words per period, or 318 in aligned_full
+  // Clients of the aligned test send this many words per period at the line pace, or 318 in aligned_full
   int aligned_rate = 319;
+
+  // The aligned_line run ends before the bursts beyond the rule. At full pace those bursts hold
+  // the other clients' words back for more rounds than their lead, so they fall to LEAD_MIN and
+  // restart after late words, where this test asks for restarts after pool drops alone.
+  bit aligned_bursts = 1'b1;
+
+  // Nominal count of the aligned test's clients, in words per period at the read pace
+  function automatic int aligned_nominal();
+    return (aligned_rate * line_num * pace_den + line_den * pace_num / 2) / (line_den * pace_num);
+  endfunction
 
   task automatic test_aligned(bit pileup);
     int entries[SLOTS];
@@ -897,7 +907,7 @@ module dorado_ofm_tb;
     int drops_after;
     reset_both();
     reg_expect(REG_ID, ID_VALUE, "ID");
-    for (int c = 0; c < CLIENTS; c++) setup_client(c, 1'b1, aligned_rate, aligned_rate);
+    for (int c = 0; c < CLIENTS; c++) setup_client(c, 1'b1, aligned_nominal(), aligned_nominal());
 
     // Place each client so that at its lead its next word falls on its bank plus the read rotation
     for (int k = 0; k < 5; k++)
@@ -993,17 +1003,24 @@ module dorado_ofm_tb;
     wait_shown_round(PERIOD_ROUNDS * (at_period + 4));
     reg_read(REG_POOL_DROPS, pool_drops);
     if (pool_drops != 0) bench_error($sformatf("the pool dropped %0d words once the law took over", pool_drops));
+    if (!aligned_bursts) begin
+      final_checks();
+      return;
+    end
 
-    // Pool drops hit every client whose word finds the pool full, so every client may restart from here
-    $display("[%0d] bursts beyond the rule on clients 3, 7, 11 and 15, on banks 0, 4, 8 and 12", model.cycle);
+    // Pool drops hit every client whose word finds the pool full, so every client may restart from here.
+    // Mark every client before the first burst, because the register reads take about 1,300 cycles.
     drops_before = 0;
     for (int c = 0; c < CLIENTS; c++) begin
       reg_read(REG_DROPS + 12'(4 * c), drops);
       drops_before += int'(drops);
+    end
+    for (int c = 0; c < CLIENTS; c++) begin
       model.lossy[c] = 1'b1;
       model.writer_known[c] = 1'b0;
-      if (c % 4 == 3) flow_extra[c] = 200;
     end
+    $display("[%0d] bursts beyond the rule on clients 3, 7, 11 and 15, on banks 0, 4, 8 and 12", model.cycle);
+    for (int c = 3; c < CLIENTS; c += 4) flow_extra[c] = 200;
     wait_shown_round(PERIOD_ROUNDS * (at_period + 8));
     drops_after = 0;
     for (int c = 0; c < CLIENTS; c++) begin
@@ -1035,8 +1052,8 @@ module dorado_ofm_tb;
   localparam int BUSY_LEAD[CLIENTS] = '{15, 18, 18, 18, 18, 15, 17, 18, 17, 16, 17, 15, 15, 16, 17, 16};
   localparam int BUSY_RATE = 315;
 
-  // Full pace with leads of 15 to 18 rounds, within the rule. A word that waits in the pool for
-  // longer than its lead leaves as a stale block.
+  // Full pace with leads of 15 to 18 rounds, and clients above the line rate. A word that waits in
+  // the pool for longer than its lead leaves as a stale block.
   task automatic test_busy();
     int entries[SLOTS];
     int at_period;
@@ -1488,7 +1505,7 @@ module dorado_ofm_tb;
       burst_width[c] = 8;
     end
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
-    set_pace(test_name == "peak" || test_name == "busy" || test_name == "aligned_full" ? READY_HIGH : test_name == "pace" ? READY_RANDOM : READY_PATTERN);
+    set_pace(test_name == "peak" || test_name == "busy" || test_name == "aligned_full" || test_name == "aligned_line" ? READY_HIGH : test_name == "pace" ? READY_RANDOM : READY_PATTERN);
     case (test_name)
       "workload":   test_throughput(1'b0);
       "peak":       test_throughput(1'b1);
@@ -1497,6 +1514,12 @@ module dorado_ofm_tb;
       "aligned":    test_aligned(1'b0);
       "aligned_full": begin
         aligned_rate = 318;
+        test_aligned(1'b0);
+      end
+      "aligned_line": begin
+        line_num = 25;
+        line_den = 32;
+        aligned_bursts = 1'b0;
         test_aligned(1'b0);
       end
       "pileup":     test_aligned(1'b1);
