@@ -19,7 +19,7 @@ include tools/tools.mk
 # A stage that fails leaves no output behind
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place cts groute route eco finish bench bench-open early check equivalence picture picture-final tools ci clean FORCE
+.PHONY: all synth floorplan place cts groute route eco finish bench bench-extra bench-open early check equivalence picture picture-final tools ci clean FORCE
 all: place
 
 # Stamps
@@ -153,6 +153,10 @@ $(EQUIV_DIR)/pass: $(STAMP_DIR)/equivalence.hash $(SYNTH_NETLIST)
 bench:
 	python3 scripts/run_bench.py --build $(FLOW_DIR)/bench --threads $(THREADS)
 
+# Runs outside the sign-off's list of twelve
+bench-extra:
+	python3 scripts/run_bench.py --build $(FLOW_DIR)/bench-extra --threads $(THREADS) --runs "+test=aligned_line"
+
 # Runs that fail on the frozen RTL, each an open item
 bench-open:
 	python3 scripts/run_bench.py --build $(FLOW_DIR)/bench --threads $(THREADS) --runs "+test=aligned_full"
@@ -266,9 +270,9 @@ tools:
 # The function checks and the layout checks share no files, so they run side
 # by side, each with its own sign-off folder; each one's output is printed
 # when it ends.
-.PHONY: ci ci-function ci-layout ci-placed
+.PHONY: ci ci-function ci-layout ci-placed ci-extra
 ci: tools $(BANK_LEF)
-	$(MAKE) -j2 --output-sync=recurse ci-function ci-layout
+	$(MAKE) -j3 --output-sync=recurse ci-function ci-layout ci-extra
 
 # Run the function checks at a lower priority, because synthesis, placement
 # and the early sign-off set the length of CI and the cores are shared.
@@ -276,6 +280,11 @@ CI_NICE = nice -n 10
 ci-function:
 	$(CI_NICE) signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function
 	$(CI_NICE) $(MAKE) reset-states
+
+# The extra bench run builds its own model, which takes about 12 minutes on
+# one core, so it starts at once.
+ci-extra:
+	$(CI_NICE) $(MAKE) bench-extra
 
 # After placement the early sign-off runs beside the other checks of the
 # placed design, which read it and write separate folders, at a lower
