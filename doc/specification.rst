@@ -143,10 +143,15 @@ lead of 24 rounds once it has settled, and within the store (``LEAD_MIN`` to
 set the rate. The pool depth below is sized for clients whose leads differ by up
 to three rounds.
 
-A client's rate lies between a quarter of its slots' capacity and
-(P-1)/P of it less the clock tolerance, since one position of each period
-carries the control block. In any window of W cycles a client delivers at most
-its rate times W plus one word per slot that it holds. The block does not police
+A client's rate lies between a quarter of its slots' capacity at the line
+rate and (P-1)/P of it less the clock tolerance, since one position of each
+period carries the control block. The line rate is the shim's pace, 25
+transfers in 32 cycles, at which a full calendar gives 6.25 blocks per cycle.
+ODU traffic is constant-rate, so a client's rate does not follow
+``tx_ready``. When the shim holds ``tx_ready`` high the block reads faster
+than the line, and the law fills the difference with stuff. In any window of
+W cycles a client delivers at most its rate times W plus one word per slot
+that it holds. The block does not police
 the rule. A word that cannot be placed is dropped and counted in the client's
 drop counter: its client is disabled or waits for its start, its position lies
 beyond ``REACH``, or its position lies nearer than ``LEAD_MIN`` to the read
@@ -309,16 +314,21 @@ placed words, so ``POOL_PEAK`` reads at least ``POOL_DEPTH`` - 7 once the pool
 has dropped a word. The ``pileup`` run lines 16 clients up on bank 0 with
 leads 15 rounds apart, beyond the rule, to fill the pool on purpose.
 
-The ``busy`` run keeps single banks backlogged for hundreds of cycles with
-``tx_ready`` held high and leads of 15 to 18 rounds, so a word that waits in
-the pool longer than its lead would leave as a stale block. It measures a
-peak of 67.
+This derivation counts a single burst. With ``tx_ready`` held high the
+bursts of the aligned placement repeat every four rounds. Clients at the line
+rate then leave each bank about 22% of its write cycles free, so the backlog
+that the start of a placement builds drains again. The ``aligned_line`` run
+(``make bench-extra``) places the clients as ``aligned`` does, at the line
+rate with ``tx_ready`` held high, and measures a peak of 73.
 
-This derivation counts a single burst. With ``tx_ready`` held high and the
-aligned placement at 318 words per period, the bursts repeat every four
-rounds while no bank has a spare write cycle, and the ``aligned_full`` run
-(``make bench-open``) drops 10 words in the pool at a peak of 74. The pool
-is therefore not sized for full pace (see Open items).
+Two runs send faster than the line rate with ``tx_ready`` held high, beyond
+the rule, where no bank has a spare write cycle and a backlog never drains.
+The ``busy`` run keeps single banks backlogged for hundreds of cycles with
+leads of 15 to 18 rounds, so a word that waits in the pool longer than its
+lead would leave as a stale block. It measures a peak of 67. The
+``aligned_full`` run (``make bench-open``) sends the aligned placement at
+318 words per 640 cycles and drops 10 words in the pool at a peak of 74 (see
+Open items).
 
 Reset and clock domains
 -----------------------
@@ -461,14 +471,14 @@ Open items
 * From commit a8e3479 on, the design synthesizes to 288,877 cells, of
   which the sign-off counts 286,291 without buffers and ties. The limits
   name 100,000 and allow 1.5 times that (see Size).
-* At full pace (``tx_ready`` held high) the pool drops words within the
-  ingress rule. The ``aligned_full`` run drops 10 words at a peak of 74 of 80,
-  and the clients underflow after it. At full pace no bank has a spare write
-  cycle, so the backlog that the start of a placement builds never drains.
-  The worst case within the rule is estimated at 184 to 280 entries, and no
-  pick order lowers it. Closing the item needs a rate rule that bounds the
-  clients by the line rate at full pace, which leaves the banks spare write
-  cycles (the record of the pool trial at full pace gives the derivation).
+* With ``tx_ready`` held high and the clients faster than the line rate,
+  which the ingress rule excludes, the pool drops words. The
+  ``aligned_full`` run drops 10 words at a peak of 74 of 80, and the clients
+  underflow after it. No bank then has a spare write cycle, so the backlog
+  that the start of a placement builds never drains, and the worst case is
+  estimated at 184 to 280 entries (the record of the pool trial at full pace
+  gives the derivation). The run stays listed while its failure stands.
+  Within the rule, at the line rate, the ``aligned_line`` run drops no word.
 * The store gives each client 51 rounds of its positions: 255 words for a
   client of five slots and 51 words for a client of one slot, against the 256
   words per client asked for at 16 clients. No bank map of 16 single-port
