@@ -116,3 +116,45 @@ the specification on the rate rule at full pace (clients bounded by the line
 rate, which gives the banks spare write cycles). Not tried: that rate rule,
 writing a word in the cycle it enters the pool (5 to 9 entries saved in the
 model), a limit per bank, and benches sized for a new depth.
+
+Rate rule at the line rate
+--------------------------
+
+ODU traffic is constant-rate, and a client's rate is fixed by the network
+at its slots' share of the FlexE line, which the shim carries at 25
+transfers in 32 cycles (6.25 blocks a cycle for a full calendar). A shim
+that holds ``tx_ready`` high takes blocks faster than the line, and the
+block then stuffs the difference. The specification's ingress rule now sets
+each client's rate against its slots at the line rate, so the rate no longer
+follows ``tx_ready``. ``aligned_full`` (318 words per 640 cycles, 7.95 words
+a cycle) and ``busy`` (315 words per 640 cycles) send above the line rate and
+lie beyond the rule.
+
+The new ``aligned_line`` run (``make bench-extra``, commit 83e4524) places
+the 16 clients as ``aligned`` does, with ``tx_ready`` held high and the
+clients at 319 words per period at the line rate (249.2 words per 640
+cycles). Nominal counts follow the read pace, 249 words per period. It was
+run on the RTL of the repository, which is unchanged:
+
+=============== ============ ============ =============
+Run             Pool peak    Pool drops   Result
+=============== ============ ============ =============
+aligned         72 of 80     0            pass
+aligned_line    73 of 80     0            pass
+aligned_full    74 of 80     10           fail (listed)
+=============== ============ ============ =============
+
+The run ends after the law takes over, where the leads close up, and its
+final checks count every word. A first version that kept the bursts beyond
+the rule failed. At full pace the four 200-word bursts hold the other
+clients' words back for more rounds than their lead. Six clients fell to
+``LEAD_MIN``, lost 358 to 368 late words each at the writer and restarted,
+which the block does beyond the rule, while the burst phase asks that
+clients restart after pool drops alone. The same bench task with clients
+above the line rate is ``aligned_full``, which fails on its pool drops, so
+the run's checks are seen to fail.
+
+``pool_full_pace`` stays listed with the ``aligned_full`` figure, since that
+run still fails. Not run: ``aligned_line`` on the synthesized or routed
+netlist, other seeds, and the random search of placements at the line rate.
+
