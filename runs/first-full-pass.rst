@@ -731,6 +731,12 @@ needs about 7 hours, longer than a run can last on the build machine, so
 both were stopped and the clocks item has no verdict. It is listed as
 ``dorado_ofm:clocks`` with a reason that starts with ``tool:``.
 
+A third start with version 1.6d of the command (``--only clocks -j 8``, 40 GB
+memory group, no other run) extracted the three corners in 6 minutes and
+again timed the first pair (``func`` at the typical corner) alone, in 21.1
+minutes, with the next pair starting only after it. That run was stopped as
+well.
+
 The sdc, constrained and exceptions items were judged on the routed netlist
 by the early sign-off of the routed DEF (``signoff run --early
 build/flow/9_final.def``, ``build/signoff-early-final``, 26 minutes), with
@@ -800,3 +806,34 @@ memory group on a machine shared with a sign-off run and another job, ended
 with no answer from the checker after 16 minutes. The checker reported that
 it had left out its hint ladder for lack of time, memory or disk. CI stays
 over the 20 minutes aimed at, and ``ci_time`` stays open.
+
+CI length
+~~~~~~~~~
+
+The log of the run on bd39134 shows the setup stage run again by the two
+makes that start after placement, with ``mv: cannot stat`` messages from the
+stage stamps. Both makes checked the same stamps through one shared scratch
+file, so one read the other's half-written hash. A test of the old rule with
+two makes side by side on a small Makefile gave four errors and a false
+change in five rounds, and none with a scratch file for each make (commit
+1cac90d). From commit 6a62596 the function checks and the checks of the
+placed design run at a lower priority than synthesis, placement and the
+early sign-off. On clean checkouts with an empty HOME and no other run:
+
+============ ============ ================ ============== ==========
+Commit       Early starts Timing sessions  Audit          make ci
+============ ============ ================ ============== ==========
+bd39134      3.2 min      7.3 min          10.3 min       21.4 min
+6a62596      2.8 min      6.4 min          10.6 min       20.3 min
+b2e6ce0      3.0 min      6.6 min          9.8 min        19.8 min
+============ ============ ================ ============== ==========
+
+Commit b2e6ce0 adds the extra bench run, whose model build takes 12 to 13
+minutes on about one core beside the rest. The early sign-off of the placed
+design of 6a62596, run again with nothing else on the machine, took 5.5
+minutes for its six timing sessions side by side and 10.5 minutes for the
+audit of the two modes, which each run on one core. A session of the
+layout tool read the same Liberty, database and constraints in 11 seconds,
+so the time goes to the timing and to the command's own collection of facts,
+which scale with the design. CI therefore cannot go much below 19 minutes at
+this size, and ``ci_time`` stays open at the 20 aimed at.
