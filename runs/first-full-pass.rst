@@ -771,7 +771,12 @@ There are 1,144 ``clk`` and 80 ``pclk`` port registers. The one clock gate on
 a port path, the output FIFO's gate behind ``tx_ready``, has its clock at
 148.6 ps at the typical corner, 84.5 ps ahead of the registers' mean. The
 check does not judge it, but if the sign-off counts clock gates among the
-port registers, its clocks item would fail on this gate. With one ingress
+port registers, its clocks item would fail on this gate. The timing of the
+gate itself has room for the early clock. In the sign-off's timing run
+(``build/signoff-timing``, ``func``), the gating check at its enable from
+``tx_ready`` has 208 ps of setup slack at the slow corner and 229 ps of hold
+slack there; at the fast corner hold has 135 ps, on a path from the FIFO's
+own ``tx_valid`` register. With one ingress
 register moved onto the ``clk`` port's own net in a copy of the DEF, the
 check fails by 226.0 ps at that register. This check is the project's
 reading of the item, and it does not replace the sign-off's judgment.

@@ -123,7 +123,10 @@ Open (each with its figure in `signoff/pending` and `runs/`):
   pair alone (21.1 minutes) and was stopped.
   The project's own `make check-port-clocks` stands in and passes, but it
   does not judge the output FIFO's clock gate, whose clock is 84.5 ps ahead
-  of the port registers' mean at the typical corner.
+  of the port registers' mean at the typical corner. In the sign-off's
+  timing run the gating check at that gate's enable keeps 208 ps of setup
+  slack from `tx_ready` at the slow corner and at least 135 ps of hold slack
+  at every corner.
 
 ## Building
 
