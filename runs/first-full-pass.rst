@@ -788,6 +788,19 @@ A third draw of DRC windows (``--only drc --seed 3``,
             note: the deck ran on 232 of the die's 1160 windows; --seed draws others
             note: 129989 markers lie in 13 rules that stock blocks break too, and are not judged
 
+A fourth draw (``--only drc --seed 4``, ``build/signoff-drc4``, 32 minutes)
+passes as well::
+
+    PASS  drc          3 of 3 items passed, 1893 s
+            note: the deck ran on 232 of the die's 1160 windows; --seed draws others
+            note: 124201 markers lie in 16 rules that stock blocks break too, and are not judged
+
+Gate simulation was run again with the bench of commit b2e6ce0, whose
+aligned runs mark every client before the burst phase
+(``build/signoff-gatesim2``, 29 minutes)::
+
+    PASS  gatesim      24 of 24 items passed, 1716 s
+
 From commit 3c9699c, ``make ci`` runs the scan shift, the floorplan check
 and then equivalence beside the early sign-off, instead of before and after
 it. On clean checkouts with an empty HOME:

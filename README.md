@@ -55,9 +55,9 @@ is of that layout.
 | Power | sign-off | 176.0 mW at the typical corner on the bench's workload run, `func`, `clk` at 1 ns, 4 of 4 items pass (`build/signoff-power`; glitches left out and the banks counted only as their Liberty gives, as the check notes) | met |
 | Static drop | 3% | 2.21% on VDD (15.4 mV), 1.76% on VSS, fed over the M9 pins, with the banks' own M5 and M7 straps (`build/signoff-power`); 3.64% and 3.26% with the M5 straps alone | met |
 | LVS of the GDS | sign-off | pass, 7 of 7: 0 of 386,184 nets open, 0 shorts, every port labelled (`build/signoff-decks`) | met |
-| DRC of the GDS | sign-off | no judged marker in any of three draws of 232 of the 1,160 windows (default, `--seed 2` and `--seed 3`), with the banks drawn from the corrected copy of their abstract (`build/signoff-decks`, `build/signoff-drc2`, `build/signoff-drc3`); the draws may overlap, other windows not run | met |
+| DRC of the GDS | sign-off | no judged marker in any of four draws of 232 of the 1,160 windows (default, `--seed 2`, `--seed 3` and `--seed 4`), with the banks drawn from the corrected copy of their abstract (`build/signoff-decks`, `build/signoff-drc2`, `build/signoff-drc3`, `build/signoff-drc4`); the draws may overlap, other windows not run | met |
 | RTL against the routed netlist | sign-off | pass: 569 of 569 outputs, 50,043 of 50,050 registers' next states, every clock, reset and bank input proved; the 7 bits of the write stage's occupancy count rest on 64 random runs of 20,000 cycles with no difference, so it is not a full proof, as the check notes (`build/signoff-rtl`, 37 minutes, 35 GB) | met |
-| Gate simulation | sign-off | pass: the twelve runs on the synthesized and the routed netlist, each from three random starts and from all ones, 24 of 24 items (`build/signoff-gatesim`, 24 minutes) | met |
+| Gate simulation | sign-off | pass: the twelve runs on the synthesized and the routed netlist, each from three random starts and from all ones, 24 of 24 items (`build/signoff-gatesim2`, with the bench of commit b2e6ce0, 29 minutes) | met |
 | SLVT share | at most 32% | 14.1% routed | met |
 | Utilization at the floorplan, aspect | 52%, 1.4:1 | 51.4% of the frozen core, 399.168 x 285.120 um | met |
 | Keep-out, pins by edge, bank rows, 16 chains | floorplan rules | the floorplan check passes on the placed design (CI) and the routed design | met |
