@@ -844,14 +844,18 @@ Commit       Early starts Timing sessions  Audit          make ci
 bd39134      3.2 min      7.3 min          10.3 min       21.4 min
 6a62596      2.8 min      6.4 min          10.6 min       20.3 min
 b2e6ce0      3.0 min      6.6 min          9.8 min        19.8 min
+635b2ca      2.7 min      5.4 min          9.5 min        18.0 min
 ============ ============ ================ ============== ==========
 
 Commit b2e6ce0 adds the extra bench run, whose model build takes 12 to 13
-minutes on about one core beside the rest. The early sign-off of the placed
+minutes on about one core beside the rest. Commit 635b2ca changes only
+documents after b2e6ce0, so its run shows the spread between runs of the
+same build. The early sign-off of the placed
 design of 6a62596, run again with nothing else on the machine, took 5.5
 minutes for its six timing sessions side by side and 10.5 minutes for the
 audit of the two modes, which each run on one core. A session of the
 layout tool read the same Liberty, database and constraints in 11 seconds,
 so the time goes to the timing and to the command's own collection of facts,
 which scale with the design. CI therefore cannot go much below 19 minutes at
-this size, and ``ci_time`` stays open at the 20 aimed at.
+this size, and with runs on both sides of the 20 minutes aimed at,
+``ci_time`` stays open.

@@ -108,9 +108,9 @@ Open (each with its figure in `signoff/pending` and `runs/`):
   closes regardless.
 - The store holds 51 rounds per client, short of 256 words per client.
 - The calendar switch is not aligned to the FlexE overhead frame.
-- `make ci` took 19.8 minutes on a clean checkout of commit b2e6ce0 with
-  an empty HOME and the machine to itself, and 20.3 minutes on commit
-  6a62596, against the 20 aimed at. The early sign-off sets the length: run
+- `make ci` took 18.0 minutes on a clean checkout of commit 635b2ca with
+  an empty HOME and the machine to itself, 19.8 minutes on commit b2e6ce0
+  and 20.3 minutes on commit 6a62596, against the 20 aimed at. The early sign-off sets the length: run
   alone on the placed design it takes 16.5 minutes (5.5 for the six timing
   sessions side by side, 10.5 for the constraint audit of each mode on one
   core), after 3 minutes of synthesis and placement.
