@@ -9,13 +9,16 @@ ASAP7_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 SYNTH_TOOL = gatesyn
 SYNTH_LEAK_PRICES = 0.04 0.15 0.5
 define synthesize
-@for price in $(SYNTH_LEAK_PRICES); do \
+@rm -f $(1)/dorado_ofm.v
+@passed=0; \
+for price in $(SYNTH_LEAK_PRICES); do \
   echo "Synthesis: leakage price $$price"; \
   SYNTH_LEAK_PRICE=$$price SYNTH_DIR=$(1) ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) SYNTH_THREADS=$(THREADS) \
-    $(SYNTH_TOOL) tools/synth.tcl $(2) > $(1)/synth.log 2>&1 && break; \
+    $(SYNTH_TOOL) tools/synth.tcl $(2) > $(1)/synth.log 2>&1 && { passed=1; break; }; \
   grep -q 'SLVT share .* is above' $(1)/synth.log || { tail -30 $(1)/synth.log; exit 1; }; \
   grep 'SLVT share' $(1)/synth.log | tail -1; \
-done
+done; \
+test $$passed = 1 || { echo "Synthesis: SLVT share above the limit at every leakage price"; rm -f $(1)/dorado_ofm.v; exit 1; }
 @grep -E '^(Note: \[FLOW-04[0-2]\]|SLVT share)' $(1)/synth.log
 @test -f $(1)/dorado_ofm.v
 endef
