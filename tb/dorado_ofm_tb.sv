@@ -109,6 +109,7 @@ module dorado_ofm_tb;
   bit   apb_abort = 1'b0;
   int   apb_waits = 0;
   realtime apb_ready_time = 0.0;
+  realtime apb_start_time = 0.0;
   logic [31:0] random_state = 32'h1;
 
   int      flow_mode[CLIENTS];
@@ -126,15 +127,41 @@ module dorado_ofm_tb;
   int   line_num = 1;
   int   line_den = 1;
 
+  // Sequencer view of the switch_edge run, driven by a probe that only the RTL bench binds
+  wire        probe_bound;
+  wire [31:0] probe_requests;
+  wire [63:0] probe_request_ps;
+  wire        probe_grant;
+  wire [3:0]  probe_group;
+  wire [15:0] probe_round;
+
+  bit         pulse_watch = 1'b0;
+  bit         pulse_caught = 1'b0;
+  int         pulse_requests = 0;
+  int         pulse_grants = 0;
+  int         pulse_credit = 0;
+  int         pulse_latest = 0;
+  int         pulse_period = 0;
+
   // Clocks
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // A run may stretch one low phase of pclk to move its edges against clk
+  localparam longint PCLK_PERIOD_PS = 10000;
+  realtime pclk_stretch = 0.0;
+
   initial begin
     #3.3;
-    forever #5.0 pclk = ~pclk;
+    forever begin
+      #5.0 pclk = ~pclk;
+      if (!pclk && pclk_stretch > 0.0) begin
+        #(pclk_stretch);
+        pclk_stretch = 0.0;
+      end
+    end
   end
 
   function automatic int random_next();
@@ -256,6 +283,7 @@ module dorado_ofm_tb;
     err = 1'b0;
     done = 1'b0;
     @(negedge pclk);
+    apb_start_time = $realtime;
     apb_addr = addr;
     apb_write = write;
     apb_wdata = wdata;
@@ -1480,6 +1508,171 @@ module dorado_ofm_tb;
     final_checks();
   endtask
 
+  // Line rates of clients 8 and 9 in calendar 0 (B) and calendar 1 (A), half of their slots' capacity
+  localparam int EDGE_RATE[2][2] = '{'{64, 576}, '{448, 192}};
+
+  function automatic int edge_nominal(int k, int i);
+    return (EDGE_RATE[k][i] * line_num + line_den / 2) / line_den;
+  endfunction
+
+  // Time in ps. Verilator drops the fraction of $realtime when it is cast within an expression.
+  function automatic longint now_ps();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  // Request a switch whose pulse reaches the sequencer with the grant offset cycles from the first
+  // grant of period boundary. With tx_ready high the core grants in every cycle.
+  task automatic request_on_grant(int boundary, int offset, longint latency_ps, output int at_period);
+    logic [31:0] rdata;
+    bit err;
+    bit done;
+    longint target_ps;
+    longint start_ps;
+    longint pclk_edge_ps;
+    int wanted;
+    at_period = -1;
+    wanted = PERIOD_ROUNDS * GROUPS * boundary + offset;
+
+    // Time the access from the grant count in this cycle
+    @(negedge clk);
+    target_ps = now_ps() + longint'(wanted - model.grants) * longint'(period_ns * 1000.0);
+    start_ps = target_ps - latency_ps;
+
+    // Stretch one low phase of pclk so that a falling edge of pclk comes exactly at start_ps.
+    // The APB clock is asynchronous to clk, and the crossing's delay in clk cycles is fixed for a
+    // given phase, so a stretch of whole clk periods moves the pulse by as many cycles.
+    @(negedge pclk);
+    pclk_edge_ps = now_ps();
+    pclk_stretch = real'(((start_ps - pclk_edge_ps) % PCLK_PERIOD_PS + PCLK_PERIOD_PS) % PCLK_PERIOD_PS) / 1000.0;
+    wait (pclk_stretch == 0.0);
+    while (now_ps() < start_ps - PCLK_PERIOD_PS) @(negedge pclk);
+
+    // Schedule the switch in the falling clk edge at which the probe takes the pulse. A request
+    // just before a boundary changes the counts that the control blocks of the new period announce,
+    // and those blocks leave before the access completes.
+    pulse_requests = int'(probe_requests);
+    pulse_caught = 1'b0;
+    pulse_watch = 1'b1;
+    fork
+      begin
+        wait (int'(probe_requests) != pulse_requests || !pulse_watch);
+        if (pulse_watch) begin
+          pulse_caught = 1'b1;
+          pulse_grants = model.grants;
+          pulse_credit = model.credit;
+          pulse_latest = model.credit > 0 ? model.grants : model.grants - 1;
+          pulse_period = pulse_latest / (PERIOD_ROUNDS * GROUPS) + 2;
+          model.schedule_switch(pulse_period);
+        end
+      end
+    join_none
+    apb_access(1'b1, REG_CONTROL, 32'd1, rdata, err, done);
+    pulse_watch = 1'b0;
+
+    if (!done || err) begin
+      bench_error($sformatf("switch request at offset %0d from period %0d refused", offset, boundary));
+      return;
+    end
+    if (longint'(apb_start_time * 1000.0) != start_ps)
+      bench_error($sformatf("switch request started at %0.1f ns, not at %0.1f ns", apb_start_time, real'(start_ps) / 1000.0));
+    if (!pulse_caught || int'(probe_requests) != pulse_requests + 1) begin
+      bench_error($sformatf("%0d switch request pulses seen for one request", int'(probe_requests) - pulse_requests));
+      return;
+    end
+
+    // The model and the sequencer must agree on the grant of the pulse's cycle
+    if (probe_grant !== (pulse_credit > 0) ||
+        (probe_grant && int'(probe_round) * GROUPS + int'(probe_group) != pulse_grants))
+      bench_error($sformatf("sequencer grant %b of round %0d group %0d with the request, model grant %0d with %0d credits",
+                            probe_grant, probe_round, probe_group, pulse_grants, pulse_credit));
+
+    // The request counts in the period of the latest grant, the grant of its own cycle included
+    if (pulse_latest != wanted)
+      bench_error($sformatf("switch request reached the sequencer with grant %0d, %0d from the first grant of period %0d, not %0d",
+                            pulse_latest, pulse_latest - wanted + offset, boundary, offset));
+    at_period = pulse_period;
+    $display("[%0d] switch request with grant %0d (round %0d group %0d), %0d from the first grant of period %0d, expected at period %0d",
+             model.cycle, pulse_latest, pulse_latest / GROUPS, pulse_latest % GROUPS, pulse_latest - wanted + offset, boundary, at_period);
+  endtask
+
+  // Move clients 8 and 9 to their rates in the new calendar as their writers cross into the
+  // switch period, then wait for the switch
+  task automatic follow_switch(int at_period);
+    bit moved[2];
+    int round;
+    int waited;
+    int k;
+    k = model.period_cal[at_period];
+    moved = '{1'b0, 1'b0};
+    waited = 0;
+    while (!(moved[0] && moved[1]) && waited < 4 * PERIOD_ROUNDS * GROUPS) begin
+      @(posedge clk);
+      waited++;
+      for (int i = 0; i < 2; i++)
+        if (!moved[i] && model.next_word_round(8 + i, round) && round >= PERIOD_ROUNDS * at_period) begin
+          set_rate(8 + i, EDGE_RATE[k][i]);
+          moved[i] = 1'b1;
+          $display("[%0d] client %0d writer at round %0d, read round %0d: rate %0d for calendar %0d",
+                   model.cycle, 8 + i, round, model.read_round(), EDGE_RATE[k][i], k);
+        end
+    end
+    if (!(moved[0] && moved[1])) bench_error($sformatf("writers of clients 8 and 9 never reached period %0d", at_period));
+    wait_read_round(PERIOD_ROUNDS * at_period);
+  endtask
+
+  // Switch requests on the grants around a period boundary, each from one calendar to the other.
+  // The first comes with the first grant of a period and switches from A to B.
+  task automatic test_switch_edge();
+    int counts[CLIENTS];
+    int entries[SLOTS];
+    int offsets[7] = '{0, -3, -2, -1, 1, 2, 3};
+    int at_period;
+    int boundary;
+    longint latency_ps;
+    reset_both();
+    line_num = 25;
+    line_den = 32;
+
+    // Calendar A (client 8 on 14 slots, client 9 on 6) in calendar 1, then switch to it
+    for (int i = 0; i < 2; i++) setup_client(8 + i, 1'b1, edge_nominal(0, i), edge_nominal(1, i));
+    for (int c = 0; c < CLIENTS; c++) counts[c] = 0;
+    counts[8] = 14;
+    counts[9] = 6;
+    spread_calendar(counts, entries);
+    write_calendar(1, entries);
+    wait_list_built(1);
+    for (int i = 0; i < 2; i++) set_rate(8 + i, EDGE_RATE[1][i]);
+    request_switch(at_period);
+
+    // Measure the request's delay from the start of its access to its pulse at the sequencer
+    if (probe_bound !== 1'b1 || int'(probe_requests) != 1) begin
+      bench_error("switch_edge needs the sequencer probe of the RTL bench");
+      return;
+    end
+    latency_ps = longint'(probe_request_ps) - longint'(apb_start_time * 1000.0);
+    $display("[%0d] switch request pulse %0.1f ns after the start of its access", model.cycle, real'(latency_ps) / 1000.0);
+
+    // Calendar B (client 8 on 2 slots, client 9 on 18) in calendar 0 once A is active
+    wait_shown_round(PERIOD_ROUNDS * at_period + 2);
+    counts[8] = 2;
+    counts[9] = 18;
+    spread_calendar(counts, entries);
+    write_calendar(0, entries);
+    wait_list_built(0);
+
+    foreach (offsets[i]) begin
+      boundary = (model.read_round() + 20) / PERIOD_ROUNDS + 1;
+      wait_read_round(PERIOD_ROUNDS * boundary - 15);
+      request_on_grant(boundary, offsets[i], latency_ps, at_period);
+      if (at_period < 0) break;
+      follow_switch(at_period);
+    end
+    wait_shown_round(PERIOD_ROUNDS * (model.read_round() / PERIOD_ROUNDS + 2));
+    final_checks();
+  endtask
+
   // Watchdog
   initial begin
     #(150us);
@@ -1505,7 +1698,7 @@ module dorado_ofm_tb;
       burst_width[c] = 8;
     end
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
-    set_pace(test_name == "peak" || test_name == "busy" || test_name == "aligned_full" || test_name == "aligned_line" ? READY_HIGH : test_name == "pace" ? READY_RANDOM : READY_PATTERN);
+    set_pace(test_name == "peak" || test_name == "busy" || test_name == "aligned_full" || test_name == "aligned_line" || test_name == "switch_edge" ? READY_HIGH : test_name == "pace" ? READY_RANDOM : READY_PATTERN);
     case (test_name)
       "workload":   test_throughput(1'b0);
       "peak":       test_throughput(1'b1);
@@ -1529,6 +1722,7 @@ module dorado_ofm_tb;
       "reset_apb":  test_reset_apb();
       "regs":       test_regs();
       "busy":       test_busy();
+      "switch_edge": test_switch_edge();
       default:      bench_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
