@@ -74,6 +74,11 @@ module ofm_sequencer #(
 
   assign read_round = s1_round;
 
+  // Count a request in the period of the latest grant, this cycle's included
+  // The engine fixes the next period's counts from decisions loaded in the cycle of that
+  // period's first grant, so a request in that cycle must already belong to the new period.
+  wire [9:0]  request_period = grant ? next_round[15:6] : read_round[15:6];
+
   // Track a calendar switch from the request to its first grant
   always @(posedge clk)
     if (reset) begin
@@ -85,7 +90,7 @@ module ofm_sequencer #(
       switch_pending <= 1'b0;
     end else if (switch_request && !switch_pending) begin
       switch_pending <= 1'b1;
-      switch_period  <= read_round[15:6] + 10'd2;
+      switch_period  <= request_period + 10'd2;
     end
 
 endmodule
