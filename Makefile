@@ -155,7 +155,8 @@ bench:
 
 # Runs outside the sign-off's list of twelve
 bench-extra:
-	python3 scripts/run_bench.py --build $(FLOW_DIR)/bench-extra --threads $(THREADS) --runs "+test=aligned_line" "+test=switch_edge"
+	python3 scripts/run_bench.py --build $(FLOW_DIR)/bench-extra --threads $(THREADS) \
+	  --runs "+test=aligned_line" "+test=switch_edge" "+test=reset_split"
 
 # Runs that fail on the frozen RTL, each an open item
 bench-open:

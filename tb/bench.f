@@ -1,4 +1,5 @@
 tb/ofm_model.sv
 tb/dorado_ofm_tb.sv
-# The sequencer probe reaches into the core, so it is left out of the bench files that also run on netlists
+# The probes reach into the core, so they are left out of the bench files that also run on netlists
 tb/sequencer_probe.sv
+tb/apb_probe.sv

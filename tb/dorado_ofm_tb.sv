@@ -35,6 +35,16 @@ module dorado_ofm_tb;
   localparam int FLOW_OFF  = 0;
   localparam int FLOW_RATE = 1;
 
+  // Core reset as seen by the APB side, in pclk edges after rst_n changes.
+  // An access cut by the reset completes at the third edge after rst_n falls,
+  // and the release is taken at the fourth or fifth edge after rst_n rises.
+  localparam int CORE_RESET_EDGES   = 3;
+  localparam int CORE_RELEASE_EDGES = 5;
+
+  // States of the APB slave, for the split run
+  localparam logic [1:0] APB_IDLE    = 2'd0;
+  localparam logic [1:0] APB_REQUEST = 2'd2;
+
   // Plusargs
   real   period_ns = 1.0;
   string test_name = "workload";
@@ -108,7 +118,9 @@ module dorado_ofm_tb;
   int   stall_length = 0;
   bit   apb_abort = 1'b0;
   int   apb_waits = 0;
-  realtime apb_ready_time = 0.0;
+  int   apb_ready_edge = 0;
+  int   pclk_edges = 0;
+  int   ready_cycles = 0;
   realtime apb_start_time = 0.0;
   logic [31:0] random_state = 32'h1;
 
@@ -127,7 +139,7 @@ module dorado_ofm_tb;
   int   line_num = 1;
   int   line_den = 1;
 
-  // Sequencer view of the switch_edge run, driven by a probe that only the RTL bench binds
+  // Sequencer view of the switch_edge run, from a probe that only the RTL bench binds
   wire        probe_bound;
   wire [31:0] probe_requests;
   wire [63:0] probe_request_ps;
@@ -142,6 +154,14 @@ module dorado_ofm_tb;
   int         pulse_credit = 0;
   int         pulse_latest = 0;
   int         pulse_period = 0;
+
+  // APB slave view of the reset_split run, from a probe that only the RTL bench binds
+  wire        apb_probe_bound;
+  wire [1:0]  apb_probe_state;
+  wire        apb_probe_request;
+  wire        apb_probe_acknowledge;
+  wire        apb_probe_armed;
+  bit         apb_set_request = 1'b0;
 
   // Clocks
   initial begin
@@ -163,6 +183,12 @@ module dorado_ofm_tb;
       end
     end
   end
+
+  // Count pclk edges and the cycles with apb_ready high
+  always @(posedge pclk) pclk_edges++;
+
+  always @(negedge pclk)
+    if (apb_ready === 1'b1) ready_cycles++;
 
   function automatic int random_next();
     random_state ^= random_state << 13;
@@ -297,7 +323,7 @@ module dorado_ofm_tb;
       if (apb_abort) break;
       if (apb_ready === 1'b1) begin
         apb_waits = waited;
-        apb_ready_time = $realtime;
+        apb_ready_edge = pclk_edges;
         done = 1'b1;
         rdata = apb_rdata;
         err = apb_slverr;
@@ -494,10 +520,18 @@ module dorado_ofm_tb;
     scan_mode = 1'b0;
     presetn = 1'b1;
     #20;
+    release_core();
+  endtask
+
+  // Release the core and wait until the APB side has taken the release as well
+  task automatic release_core();
+    int released;
     @(negedge clk);
     rst_n = 1'b1;
+    released = pclk_edges;
     while (!model.active) @(posedge clk);
     wait_cycles(20);
+    while (pclk_edges < released + CORE_RELEASE_EDGES) @(posedge pclk);
   endtask
 
   // Reset, program calendar 1 and the clients, start the flows and switch
@@ -1211,13 +1245,19 @@ module dorado_ofm_tb;
     final_checks();
   endtask
 
-  // Write in flight when the core reset is asserted, the given number of pclk edges into the access
-  task automatic reset_during_write(logic [11:0] addr, logic [31:0] value, realtime pulse, int edges = 1);
+  // Write in flight when the core reset is asserted, the given number of pclk edges into the access.
+  // It must end with apb_slverr at the third pclk edge after rst_n falls. A write that the core has
+  // already acknowledged may instead complete as normal at the first or second edge.
+  task automatic reset_during_write(logic [11:0] addr, logic [31:0] value, realtime pulse, int edges = 1,
+                                    bit acknowledged = 1'b0);
     logic [31:0] rdata;
     bit err;
     bit done;
-    realtime asserted;
-    asserted = 0.0;
+    int asserted;
+    int ready_after;
+    bit expected;
+    string outcomes;
+    asserted = 0;
     fork
       apb_access(1'b1, addr, value, rdata, err, done);
       begin
@@ -1226,7 +1266,7 @@ module dorado_ofm_tb;
         #2;
         stop_flows();
         rst_n = 1'b0;
-        asserted = $realtime;
+        asserted = pclk_edges;
         if (pulse > 0.0) begin
           #(pulse);
           @(negedge clk);
@@ -1234,10 +1274,23 @@ module dorado_ofm_tb;
         end
       end
     join
-    if (!done || !err)
-      bench_error($sformatf("write in flight at the core reset: completed %b, apb_slverr %b", done, err));
-    else if (apb_ready_time - asserted > 15.5)
-      bench_error($sformatf("apb_ready came %0.1f ns after the core reset", apb_ready_time - asserted));
+    ready_after = apb_ready_edge - asserted;
+    if (err)
+      expected = ready_after == CORE_RESET_EDGES;
+    else
+      expected = acknowledged && ready_after >= 1 && ready_after <= 2;
+    if (acknowledged)
+      outcomes = "apb_slverr at edge 3 or a normal end at edge 1 or 2";
+    else
+      outcomes = "apb_slverr at edge 3";
+    if (!done)
+      bench_error("write in flight at the core reset never completed");
+    else if (!expected)
+      bench_error($sformatf("write in flight at the core reset: apb_ready at pclk edge %0d after the fall with apb_slverr %b, expected %s",
+                            ready_after, err, outcomes));
+    else
+      $display("write in flight at the core reset: apb_ready at pclk edge %0d after the fall with apb_slverr %b",
+               ready_after, err);
   endtask
 
   task automatic test_reset_core();
@@ -1250,6 +1303,7 @@ module dorado_ofm_tb;
     logic [31:0] setup_value;
     bit err;
     bit done;
+    int released;
     uniform_setup(counts, nominal, enable);
     bring_up(counts, nominal, enable, at_period);
     reg_write(REG_IRQ_ENABLE, 32'h1);
@@ -1257,26 +1311,37 @@ module dorado_ofm_tb;
     if (apb_irq !== 1'b1) bench_error("apb_irq low with drops counted and their interrupt enabled");
 
     $display("[%0d] core reset with a write in flight", model.cycle);
-    reset_during_write(REG_CLIENT_SETUP + 12'd36, 32'h8000_004D, 0.0);
-    #30;
-    if (apb_irq !== 1'b0) bench_error("apb_irq still high three pclk cycles into the core reset");
+    fork
+      reset_during_write(REG_CLIENT_SETUP + 12'd36, 32'h8000_004D, 0.0);
+      begin
+        wait (rst_n === 1'b0);
+        #30;
+        if (apb_irq !== 1'b0) bench_error("apb_irq still high three pclk cycles into the core reset");
+      end
+    join
     #200;
     apb_access(1'b0, REG_ID, '0, rdata, err, done);
     if (!done || !err || rdata !== '0 || apb_waits != 1)
       bench_error($sformatf("read in the core reset: completed %b, apb_slverr %b, data %h, %0d wait states",
                             done, err, rdata, apb_waits));
 
-    // Release, with an access in the first APB cycle after it
+    // Release, with an access in the first APB cycle after it. The access is sampled by the third
+    // pclk edge after rst_n rises, before the APB side sees the release, so it is refused.
     setup_value = 32'h8000_0000 | (32'd300 << 13) | 32'd300;
     fork
       begin
         @(negedge clk);
         rst_n = 1'b1;
+        released = pclk_edges;
       end
       apb_access(1'b1, REG_CLIENT_SETUP + 12'd12, setup_value, rdata, err, done);
     join
     if (!done) bench_error("access after the core reset never completed");
-    $display("access in the first cycle after the core reset: apb_slverr %b", err);
+    $display("access in the first cycle after the core reset: apb_ready at pclk edge %0d after the release, apb_slverr %b",
+             apb_ready_edge - released, err);
+    if (done && (!err || apb_waits != 1 || apb_ready_edge - released > 3))
+      bench_error($sformatf("access at the core release: apb_ready at pclk edge %0d with apb_slverr %b after %0d wait states, expected apb_slverr after 1 by edge 3",
+                            apb_ready_edge - released, err, apb_waits));
     while (!model.active) @(posedge clk);
     wait_cycles(300);
     reg_read(REG_CLIENT_SETUP + 12'd12, data);
@@ -1301,7 +1366,7 @@ module dorado_ofm_tb;
 
     // The core has made the write and raised the acknowledge when the reset comes
     $display("[%0d] short core reset with the acknowledge of a write on its way", model.cycle);
-    reset_during_write(REG_CLIENT_SETUP + 12'd44, 32'h8000_0041, 3.0, 3);
+    reset_during_write(REG_CLIENT_SETUP + 12'd44, 32'h8000_0041, 3.0, 3, 1'b1);
     while (!model.active) @(posedge clk);
     wait_cycles(300);
     reg_expect(REG_CLIENT_SETUP + 12'd44, 32'h0, "CLIENT_SETUP[11] written before a short core reset");
@@ -1374,6 +1439,75 @@ module dorado_ofm_tb;
     if (apb_irq !== 1'b1) bench_error("apb_irq did not return after the APB reset");
     wait_shown_round(PERIOD_ROUNDS * (at_period + 3));
     final_checks();
+  endtask
+
+  // Drop rst_n alone 0.1 ns before a pclk edge while a read waits in REQUEST.
+  // Where the APB side leaves REQUEST on the core reset, the probe sets request again,
+  // as if its flop had missed the reset at that edge while the state flops took it.
+  task automatic split_at_core_reset();
+    int asserted;
+    wait (apb_probe_state == APB_REQUEST);
+    @(negedge pclk);
+    #4.9;
+    if (apb_probe_state != APB_REQUEST || apb_probe_acknowledge !== 1'b0)
+      bench_error($sformatf("read not waiting in REQUEST as rst_n falls: state %0d, acknowledge %b",
+                            apb_probe_state, apb_probe_acknowledge));
+    rst_n = 1'b0;
+    asserted = pclk_edges;
+    wait (apb_probe_state == APB_IDLE);
+
+    // Set request after the edge's own updates
+    #0.1;
+    if (apb_ready !== 1'b1 || apb_slverr !== 1'b1)
+      bench_error("the read left REQUEST without the core reset");
+    apb_set_request = 1'b1;
+    #0.1;
+    apb_set_request = 1'b0;
+    if (apb_probe_request !== 1'b1)
+      bench_error("request still low after it was set at the core reset");
+    else
+      $display("request set again as the APB side went idle, pclk edge %0d after rst_n fell",
+               pclk_edges - asserted);
+  endtask
+
+  task automatic test_reset_split();
+    logic [31:0] rdata;
+    bit err;
+    bit done;
+    int cycles_before;
+    reset_both();
+    if (apb_probe_bound !== 1'b1) begin
+      bench_error("reset_split needs the APB probe of the RTL bench");
+      return;
+    end
+    reg_expect(REG_ID, ID_VALUE, "ID");
+
+    $display("[%0d] core reset with a read waiting for its acknowledge", model.cycle);
+    cycles_before = ready_cycles;
+    fork
+      apb_access(1'b0, REG_ID, '0, rdata, err, done);
+      split_at_core_reset();
+    join
+    if (!done || !err)
+      bench_error($sformatf("read in flight at the core reset: completed %b, apb_slverr %b", done, err));
+
+    // Both reads must run as on a core that was never reset
+    #200;
+    release_core();
+    $display("[%0d] two reads after the release", model.cycle);
+    for (int i = 1; i <= 2; i++) begin
+      apb_access(1'b0, REG_ID, '0, rdata, err, done);
+      if (!done || err || rdata !== ID_VALUE) begin
+        bench_error($sformatf("read %0d after the core reset: completed %b, apb_slverr %b, data %h",
+                              i, done, err, rdata));
+        $display("APB side in state %0d with request %b, core side armed %b",
+                 apb_probe_state, apb_probe_request, apb_probe_armed);
+      end else begin
+        check_waits(REG_ID);
+      end
+    end
+    if (ready_cycles - cycles_before != 3)
+      bench_error($sformatf("apb_ready high in %0d pclk cycles for three accesses", ready_cycles - cycles_before));
   endtask
 
   task automatic test_regs();
@@ -1721,6 +1855,7 @@ module dorado_ofm_tb;
       "reset_core": test_reset_core();
       "reset_apb":  test_reset_apb();
       "regs":       test_regs();
+      "reset_split": test_reset_split();
       "busy":       test_busy();
       "switch_edge": test_switch_edge();
       default:      bench_error($sformatf("unknown test %s", test_name));
