@@ -41,9 +41,11 @@ module ofm_apb (
   reg  [31:0] hold_wdata;
   wire        ack_pclk;
   wire        irq_pclk;
+  wire        core_down;
 
   // Core side state
   wire        request_clk;
+  wire        apb_down;
   reg         sync_settle1;
   reg         sync_settle2;
   reg         armed;
@@ -68,6 +70,19 @@ module ofm_apb (
     .q     (irq_pclk)
   );
 
+  // Take the core reset through two pclk flops
+  // The core reset is asserted asynchronously, so the flops that complete an access must not each
+  // sample it. They see this copy, which changes only at a pclk edge. The raw reset only holds back
+  // the request: a core that leaves a short reset before this copy rises must not take an access
+  // begun before it. Where state and request disagree at that edge, request stays low in REQUEST
+  // or is cleared in HOLD and IDLE, and the access ends with the copy.
+  ofm_sync u_core_down_sync (
+    .clk   (pclk),
+    .reset (apb_reset),
+    .d     (core_reset_pclk),
+    .q     (core_down)
+  );
+
   // Sequence one access through the crossing
   always @(posedge pclk)
     if (apb_reset) begin
@@ -81,24 +96,27 @@ module ofm_apb (
       slave_error <= 1'b0;
       read_data   <= 32'd0;
       case (state)
-        IDLE:
-          if (access_phase && core_reset_pclk) begin
+        IDLE: begin
+          request <= 1'b0;
+          if (access_phase && core_down) begin
             ready       <= 1'b1;
             slave_error <= 1'b1;
           end else if (access_phase && !ack_pclk) begin
             state <= HOLD;
           end
-        HOLD:
-          if (core_reset_pclk) begin
+        end
+        HOLD: begin
+          request <= !core_down && !core_reset_pclk;
+          if (core_down) begin
             state       <= IDLE;
             ready       <= 1'b1;
             slave_error <= 1'b1;
-          end else begin
-            state   <= REQUEST;
-            request <= 1'b1;
+          end else if (!core_reset_pclk) begin
+            state <= REQUEST;
           end
+        end
         default:
-          if (core_reset_pclk) begin
+          if (core_down) begin
             state       <= IDLE;
             request     <= 1'b0;
             ready       <= 1'b1;
@@ -115,7 +133,7 @@ module ofm_apb (
 
   // Capture the access one cycle ahead of the request
   always @(posedge pclk)
-    if (state == IDLE && access_phase && !core_reset_pclk && !ack_pclk) begin
+    if (state == IDLE && access_phase && !core_down && !ack_pclk) begin
       hold_addr  <= apb_addr;
       hold_write <= apb_write;
       hold_wdata <= apb_wdata;
@@ -135,6 +153,14 @@ module ofm_apb (
     .q     (request_clk)
   );
 
+  // Take the APB reset through two clk flops, for the same reason
+  ofm_sync u_apb_down_sync (
+    .clk   (clk),
+    .reset (core_reset),
+    .d     (apb_reset_clk),
+    .q     (apb_down)
+  );
+
   // Mark when the synchronizer output follows the request line again
   always @(posedge clk)
     if (core_reset) begin
@@ -148,14 +174,14 @@ module ofm_apb (
   // Arm only after the request line has been seen low, so that a request
   // left over from before either reset is never taken
   always @(posedge clk)
-    if (core_reset || apb_reset_clk)
+    if (core_reset || apb_down)
       armed <= 1'b0;
     else if (sync_settle2 && !request_clk)
       armed <= 1'b1;
 
   // Run the access for one cycle and acknowledge it
   always @(posedge clk)
-    if (core_reset || apb_reset_clk) begin
+    if (core_reset || apb_down) begin
       reg_access <= 1'b0;
       ack        <= 1'b0;
     end else begin

@@ -64,7 +64,7 @@ reason = "scan_mode bypasses the reset synchronizers, so in shift the resets dri
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "asserted asynchronously, released through a two-flop synchronizer in each domain that uses the reset"
+reason = "asserted asynchronously and released through a two-flop synchronizer in each domain that uses the reset, and seen by the other domain's half of the register handshake only through two more flops of that half's clock, so every flop of the handshake takes a reset at the same edge"
 
 [[crossing]]
 scheme = "synchroniser"
