@@ -181,9 +181,11 @@ Resets
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Each is
 asserted asynchronously and released through a two-flop synchronizer, and the
 flops behind it take it synchronously, so ``clk`` must run while ``rst_n`` is
-low and ``pclk`` while ``presetn`` is low. The outputs of a domain reach their
+low and ``pclk`` while ``presetn`` is low. Each reset must stay asserted for at
+least one cycle of its own clock. The outputs of a domain reach their
 reset values within two rising edges of its clock after its reset is asserted.
-Each reset also reaches the other domain through a synchronizer.
+Each reset also reaches the other domain through a reset synchronizer, and the
+register handshake there takes it through two more flops.
 
 .. list-table::
    :header-rows: 1
@@ -242,20 +244,25 @@ Each reset also reaches the other domain through a synchronizer.
      - not affected
 
 When both domains are in reset, the ports behave as with the core in reset,
-except that ``apb_ready`` stays low and no access completes.
+except that ``apb_ready`` stays low and no access completes. If ``presetn``
+is released first, an access sampled in the first two ``pclk`` edges after the
+APB side leaves reset takes two more wait states before its ``apb_slverr``.
 
 From the cycle in which the core leaves reset it grants slot groups whenever it
 has credit. All clients are disabled, both calendars are unassigned and
 calendar 0 is active, so every lane carries idle blocks, with ``tx_calendar``
 at 0, until you set up the clients and switch to a programmed calendar. The
-APB side sees the release two or three ``pclk`` edges after ``rst_n`` rises,
-and an access sampled before then still completes with ``apb_slverr``. The
+APB side sees the release four or five ``pclk`` edges after ``rst_n`` rises,
+and an access sampled up to that edge still completes with ``apb_slverr``. The
 core then takes a request only once it has seen the request line low, so an
 access refused during the reset is never performed afterwards.
 
-For an access that has not completed when ``rst_n`` is asserted,
-``apb_ready`` is raised with ``apb_slverr`` at the next ``pclk`` edge, and any
-write that it made is cleared with the rest of the core's registers.
+For an access that has not completed when ``rst_n`` is asserted, or that is
+sampled at either of the next two ``pclk`` edges, ``apb_ready`` is raised with
+``apb_slverr`` at the third ``pclk`` edge after ``rst_n`` falls. An access that
+the core acknowledged before the reset can instead complete as normal at the
+first or second edge. Any write that the core performed is cleared with the
+rest of its registers.
 
 While the APB domain is in reset, the core keeps mapping with its registers
 unchanged and drops a half-finished request. A write cut off by ``presetn``

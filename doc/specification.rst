@@ -196,8 +196,9 @@ group. A calendar's list is rebuilt after every write to it and takes under 200
 cycles. A switch request while the inactive calendar's list is being built is
 refused, so software reads ``STATUS`` before it requests a switch.
 
-A request in period *n* switches the sequencer, the GMP engine and the writer
-together at the start of period n+2, the first boundary at least one full
+A request in period *n* (the period of the latest grant, a grant in the
+request's own cycle included) switches the sequencer, the GMP engine and the
+writer together at the start of period n+2, the first boundary at least one full
 period after the request, because the writer can be 50 rounds ahead. Cn(n+2)
 and Cn(n+3) are the nominal counts of the new calendar. The writer places words
 of period n+2 and later with the new calendar's slot list. From the request
@@ -339,9 +340,13 @@ domain, and every functional flop takes the synchronized reset synchronously.
 In ``scan_mode`` the synchronizers are bypassed and every clock gate is
 enabled.
 
-Each reset also reaches the other domain through a synchronizer. Both halves
-of the register handshake return to idle while either domain is in reset, so
-no request is lost or invented.
+Each reset also reaches the other domain through a reset synchronizer there.
+The register handshake takes that copy through two more flops of its domain,
+so that all its flops see the other reset change at the same edge, two edges
+after the synchronizer output. On the APB side the synchronizer output itself
+only holds back a new request, so that a core leaving a short reset is never
+given an access begun before it. Both halves of the handshake return to idle
+while either domain is in reset, so no request is lost or invented.
 
 ============================= ==============================================
 State                         Behaviour
