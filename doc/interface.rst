@@ -41,7 +41,8 @@ Port                        Dir   Clock       Function
 =========================== ===== =========== =======================================================
 
 A word enters on ``rx_valid[i]`` in any cycle; there is no backpressure. A
-word whose client number is ``CLIENTS`` or more is ignored and counted nowhere. Lane
+client's words in one cycle are taken in ascending lane order. A word whose
+client number is ``CLIENTS`` or more is ignored and counted nowhere. Lane
 i of ``tx_block`` is slot 8g+i of slot group g = ``tx_slot_group``. Blocks
 leave in calendar order, one slot group per transfer, and a transfer happens on
 ``tx_valid && tx_ready``. While ``tx_valid`` is high and ``tx_ready`` low, the
@@ -80,7 +81,8 @@ Address        Name                Access Fields
                                           [23:16] ``FIFO_DEPTH``
 0x008          ``CONTROL``         WO     [0] write 1 to request a calendar switch
 0x00C          ``STATUS``          RO     [0] active calendar, [1] switch pending,
-                                          [2] calendar 0 list built, [3] calendar 1 list built
+                                          [2] calendar 0 list built, [3] calendar 1 list built;
+                                          both lists read as built after reset
 0x010          ``IRQ_STATUS``      W1C    [0] word dropped, [1] underflow, [2] pool full,
                                           [3] switch done
 0x014          ``IRQ_ENABLE``      RW     same bits as ``IRQ_STATUS``
@@ -91,13 +93,16 @@ Address        Name                Access Fields
                                           count for calendar 1, [31] enable
 0x180 + 4c     ``CLIENT_COUNT[c]`` RO     [12:0] Cn of the period being read,
                                           [28:16] Cn of the next period
-0x200 + 4s     ``CAL0[s]``         RW     [CW-1:0] client, [7] slot assigned; s = 0 to 79
+0x200 + 4s     ``CAL0[s]``         RW     [CW-1:0] client, [7] slot assigned; s = 0 to 79;
+                                          a client number of ``CLIENTS`` or more leaves the
+                                          slot unassigned
 0x400 + 4s     ``CAL1[s]``         RW     as ``CAL0``
 0x600 + 4c     ``WORDS[c]``        RO     words accepted by the writer, wrapping
-0x680 + 4c     ``DROPS[c]``        RO     words dropped, wrapping
+0x680 + 4c     ``DROPS[c]``        RO     words dropped by the writer, wrapping; a word that
+                                          the full pool drops counts only in ``POOL_DROPS``
+                                          and ``WORDS[c]`` and sets ``IRQ_STATUS[2]``, not [0]
 0x700 + 4c     ``UNDERFLOWS[c]``   RO     fill blocks sent, wrapping
-0x780          ``POOL_DROPS``      RO     words dropped because the write pool was full;
-                                          they are also in ``WORDS[c]``
+0x780          ``POOL_DROPS``      RO     words dropped because the write pool was full
 ============== =================== ====== =====================================================
 
 ``c`` runs from 0 to ``CLIENTS``-1. ``apb_irq`` is the OR of the bits set in
@@ -164,8 +169,8 @@ counter read while the counter counts                            the value befor
 ``IRQ_STATUS`` clear in the cycle an event sets a bit            the bit stays set
 ``POOL_PEAK`` write in a cycle with a higher occupancy           the register takes the new occupancy
 client setup change while the client runs                        enable takes effect as described under client
-                                                                 start and stop; a nominal count is used at the
-                                                                 next derivation that needs it
+                                                                 start and stop; a nominal count is used for the
+                                                                 next count fixed after the write
 word for a client that is disabled, armed or beyond its reach    dropped and counted in ``DROPS[c]``
 APB access while the core is in reset                            completes at once with ``apb_slverr``
 ================================================================ ===============================================

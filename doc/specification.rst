@@ -60,7 +60,8 @@ consecutive banks starting at base = (8g + (2k+1) r) mod 16, all at one row.
 Groups 2k and 2k+1 read complementary halves. Each bank holds five positions a
 round, so rounds *r* to *r* + 50 occupy 255 distinct rows of every bank. A
 word may therefore be written at a round from ``r_read + LEAD_MIN`` to
-``r_read + REACH``, where ``r_read`` is the round of the latest grant.
+``r_read + REACH``, where ``r_read`` is the round of the latest grant. At a
+change of round, either round may bound a word.
 
 The rotation of each grant is carried down the read pipeline with it and sets
 both the lane select and the banks the write stage may use. No read ever waits
@@ -111,14 +112,16 @@ committed, well before the writer can first need them 14 rounds later.
 Data count law
 ~~~~~~~~~~~~~~
 
-The engine measures each client at the grant of group 0 of round 64n-4, four
-rounds before period *n* starts, and derives Cn(n+1) there, so that the
-control blocks of round 64n can carry it. At that grant it samples
+The engine samples W and R at the grant of group 0 of round 64n-4, four rounds
+before period *n* starts, and fixes Cn(n+1) at the first grant of period *n*,
+so that the control blocks of round 64n can carry it. An enable, a disable, an
+underflow or a nominal count that reaches the engine before that grant acts on
+Cn(n+1). The law uses
 
 * W, the client's words written so far (16-bit absolute count),
 * R, the client's data positions read so far (16-bit absolute count),
 * F = W - R, the fill in words,
-* A = W - W', the words that arrived since the previous measurement.
+* A = W - W', the words that arrived since the previous sample.
 
 The target fill is 24 rounds of data at the current rate, F* = 3 Cn(n-1) / 8
 (integer, rounded down). The law is
@@ -149,11 +152,13 @@ period carries the control block. The line rate is the shim's pace, 25
 transfers in 32 cycles, at which a full calendar gives 6.25 blocks per cycle.
 ODU traffic is constant-rate, so a client's rate does not follow
 ``tx_ready``. When the shim holds ``tx_ready`` high the block reads faster
-than the line, and the law fills the difference with stuff. In any window of
-W cycles a client delivers at most its rate times W plus one word per slot
-that it holds. The block does not police
-the rule. A word that cannot be placed is dropped and counted in the client's
-drop counter: its client is disabled or waits for its start, its position lies
+than the line, and the law fills the difference with stuff. The shim's average
+pace must not change while clients run, because the law takes about two
+periods to follow the change, and until then the clients drop words or
+underflow. In any window of W cycles a client delivers at most its rate times
+W plus one word per slot that it holds. The block does not police the rule.
+A word that cannot be placed is dropped and counted in the client's drop
+counter: its client is disabled or waits for its start, its position lies
 beyond ``REACH``, or its position lies nearer than ``LEAD_MIN`` to the read
 round. A late word does not advance the client's position, so the reader soon
 meets the unwritten positions, and the underflow restarts the client.
@@ -166,21 +171,23 @@ slots, and after an underflow. Starting arms the client: its words are dropped
 until its start period is within reach, and it then writes from position 1 of
 that period.
 
-* The start period p_s is the first period whose Cn has not yet been derived
-  when the client is armed, and that has slots for the client.
+* The start period p_s is the first period whose Cn is not yet fixed when the
+  client is armed, and that has slots in the calendar that the period uses.
 * Cn(p_s) and Cn(p_s+1) are the nominal count; the periods before p_s that
-  are not yet derived get Cn = 0.
+  are not yet fixed get Cn = 0.
 * Words are accepted once the read round reaches 64 p_s - 24, and the first is
   placed at the first data position of p_s. The lead starts at the target.
 * When the writer starts, its written count W is set to the value that R will
   have at the start of p_s, so that F counts only words actually written.
+* Until p_s begins, the client's data positions send fill blocks, count in
+  ``UNDERFLOWS[c]`` and do not arm it again.
 
 An underflow is a data position that is read while the client's written count
 does not cover it (R + t > W for the t-th data lane). The lane sends the fill
 block instead of bank data, the client's underflow counter counts it, and the
 client is armed again. A disabled client's positions are all idle blocks once
 both its counts are 0. A client that is disabled while it runs keeps the counts
-already derived for the current and the next period, so its remaining data
+already fixed for the current and the next period, so its remaining data
 positions in those periods underflow and send fill blocks, and control blocks
 announce the counts as usual. An underflow of a disabled client is counted but
 does not arm it; enabling it arms it.
@@ -213,7 +220,8 @@ The ingress rate of a resized client must change when its writer crosses into
 period n+2, that is about 24 rounds (about 300 ns at the shim's pace) before
 the first block of the new calendar leaves. The store's margin, 26 rounds above
 the target lead and 20 below it, absorbs a change up to about 20 rounds early
-or late at a doubled rate.
+or late at a doubled rate, and about 10 rounds early or 26 late at a halved
+rate.
 
 ``tx_calendar`` shows the calendar with which each block was mapped.
 
