@@ -23,14 +23,17 @@ test $$passed = 1 || { echo "Synthesis: SLVT share above the limit at every leak
 @test -f $(1)/dorado_ofm.v
 endef
 
-# Layout: $(call layout_stage,stage name)
+# Layout: $(call layout_stage,stage name[,corner])
 # A stage fails where a query of the constraints or scripts matches nothing.
+# A stage run for one corner reads it from LAYOUT_CORNER and logs to
+# STAGE_CORNER.log.
 ROUTER = laypnr
+layout_log = $(FLOW_DIR)/$(1)$(if $(2),_$(2)).log
 define layout_stage
-@FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) \
-  $(ROUTER) -exit -no_init -threads $(THREADS) -log $(FLOW_DIR)/$(1).log flow/$(1).tcl > /dev/null \
-  || { grep -E 'Error|ERROR' $(FLOW_DIR)/$(1).log | tail -20; exit 1; }
-@! grep -E '\[WARNING STA-(0101|0349|0351|0354|0361|0363|0366)\]' $(FLOW_DIR)/$(1).log
+@FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) LAYOUT_CORNER=$(2) \
+  $(ROUTER) -exit -no_init -threads $(THREADS) -log $(call layout_log,$(1),$(2)) flow/$(1).tcl > /dev/null \
+  || { grep -E 'Error|ERROR' $(call layout_log,$(1),$(2)) | tail -20; exit 1; }
+@! grep -E '\[WARNING STA-(0101|0349|0351|0354|0361|0363|0366)\]' $(call layout_log,$(1),$(2))
 endef
 
 # Equivalence of the last layout netlist with the RTL
