@@ -45,6 +45,7 @@ $(eval $(call stamp,groute,$(FLOW_DIR)/6_cts.def $(LAYOUT_COMMON) flow/groute.tc
 $(eval $(call stamp,route,$(FLOW_DIR)/7_groute.def $(LAYOUT_COMMON) flow/route.tcl))
 $(eval $(call stamp,eco,$(FLOW_DIR)/8_route.def $(LAYOUT_COMMON) flow/eco.tcl))
 $(eval $(call stamp,finish,$(FLOW_DIR)/8_eco.def $(LAYOUT_COMMON) flow/finish.tcl flow/report.tcl))
+$(eval $(call stamp,handoff,$(FLOW_DIR)/9_final.def $(LAYOUT_COMMON) flow/handoff.tcl))
 $(eval $(call stamp,equivalence,$(FLOW_DIR)/5_place.v $(RTL_FILES) tools/equivalence.sh tools/drop_port.py))
 
 # Synthesis
@@ -132,6 +133,46 @@ gds: $(FLOW_DIR)/9_final.gds
 $(FLOW_DIR)/9_final.gds: $(FLOW_DIR)/9_final.def $(BANK_LEF) scripts/def_to_gds.py
 	$(GDS_PYTHON) scripts/def_to_gds.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(GDS_LEF) --gds $(GDS_LIBRARIES) --abstract fakeram_256x64 --top dorado_ofm --output $@
+
+# Hand-off views of the routed block
+# The slow session writes the views that hold at every corner and its timing
+# model. The fast session reads the slow session's parasitics.
+.PHONY: handoff
+HANDOFF_DIR = $(FLOW_DIR)/handoff
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/dorado_ofm,.lef .v .spef .sdc _slow.lib)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/dorado_ofm_fast.lib $(HANDOFF_DIR)/dorado_ofm.gds
+
+$(HANDOFF_VIEWS) &: $(STAMP_DIR)/handoff.hash
+	@echo "Hand-off: abstract, netlist, parasitics, constraints and the slow timing model"
+	$(call layout_stage,handoff,slow)
+	@grep -E '^Handoff: .*(mean|budgets|slack|unconstrained)' $(FLOW_DIR)/handoff_slow.log
+
+$(HANDOFF_DIR)/dorado_ofm_fast.lib: $(HANDOFF_DIR)/dorado_ofm.spef
+	@echo "Hand-off: fast timing model"
+	$(call layout_stage,handoff,fast)
+	@grep -E '^Handoff: .*(mean|budgets|slack|unconstrained)' $(FLOW_DIR)/handoff_fast.log
+
+$(HANDOFF_DIR)/dorado_ofm.gds: $(FLOW_DIR)/9_final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	ln -f $< $@
+
+# Read-back of the hand-off views
+# The abstract, netlist, constraints and parasitics are read together, and
+# each timing model is wrapped in a top that applies the port budgets.
+.PHONY: check-handoff
+check-handoff: handoff
+	@echo "Check: hand-off views"
+	@PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(HANDOFF_DIR) BANK_LEF=$(BANK_LEF) \
+	  openroad -no_init -threads $(THREADS) -exit scripts/check_handoff.tcl > $(FLOW_DIR)/check_handoff.log 2>&1 \
+	  || { grep -E '^(Check|  FAIL|Error)' $(FLOW_DIR)/check_handoff.log; exit 1; }
+	@grep -E '^(Check|  ok|  info|  FAIL)' $(FLOW_DIR)/check_handoff.log
+	@for corner in slow fast; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(HANDOFF_DIR) CHECK_DIR=$(FLOW_DIR) CHECK_CORNER=$$corner \
+	    HANDOFF_LOG=$(FLOW_DIR)/handoff_$$corner.log \
+	    openroad -no_init -exit scripts/check_handoff_model.tcl > $(FLOW_DIR)/check_handoff_$$corner.log 2>&1 \
+	    || { grep -E '^(Check|  FAIL|Error)' $(FLOW_DIR)/check_handoff_$$corner.log; exit 1; }; \
+	  grep -E '^(Check|  ok|  info|  FAIL)' $(FLOW_DIR)/check_handoff_$$corner.log; \
+	done
 
 # Static drop trial of the clock-tree database
 # Set DROP_GRID to a file of grid commands to try another grid in its place.
