@@ -23,14 +23,14 @@ you read them back with ``make check-handoff``.
 ======================== ================================================ ===============
 File                     Contents                                         Size
 ======================== ================================================ ===============
-``dorado_ofm.gds``       layout of the block; the banks are drawn from    703 MB
+``dorado_ofm.gds``       layout of the block; the banks are drawn from    672 MB
                          their abstract, since the kit has no layout
                          for them
 ``dorado_ofm.lef``       abstract: outline, pins, and obstructions on     9,778 lines
                          every layer from M1 to M9 over the whole
                          outline
-``dorado_ofm.v``         routed netlist without taps, fill and decaps     387,712 cells
-``dorado_ofm.spef``      parasitics of the routed wires, from the kit's   806 MB
+``dorado_ofm.v``         routed netlist without taps, fill and decaps     382,230 cells
+``dorado_ofm.spef``      parasitics of the routed wires, from the kit's   755 MB
                          one set of extraction rules
 ``dorado_ofm.sdc``       functional constraints as the block was closed   3,669 lines
                          to them, with propagated clocks
@@ -38,14 +38,14 @@ File                     Contents                                         Size
 ``dorado_ofm_fast.lib``  timing model at FF, 0.77 V, 0 C                  3.2 MB
 ======================== ================================================ ===============
 
-``make handoff`` takes about 70 s and 4 GB after the final layout stage, and
-``make check-handoff`` about 4 minutes and 7 GB. The check reads the abstract
-with the technology LEF, the netlist with the SDC and SPEF, and each timing
-model in a top that applies the port budgets below. It fails if a pin lies off
-the outline or on the wrong edge, if the netlist and abstract disagree, if a
-constraint names an object that the netlist lacks, if a driver with a load
-has no parasitics, or if a model's port slack is negative or more than 20 ps
-from the block's own.
+On an earlier layout of this floorplan, ``make handoff`` took about 70 s and
+4 GB after the final layout stage, and ``make check-handoff`` about 4 minutes
+and 7 GB. The check reads the abstract with the technology LEF, the netlist
+with the SDC and SPEF, and each timing model in a top that applies the port
+budgets below. It fails if a pin lies off the outline or on the wrong edge, if
+the netlist and abstract disagree, if a constraint names an object that the
+netlist lacks, if a driver with a load has no parasitics, or if a model's port
+slack is negative or more than 20 ps from the block's own.
 
 Outline and pins
 ----------------
@@ -63,16 +63,17 @@ The core lies 2.16 um inside the die on every side. Every signal pin is a
 ===== ===== ===== =========================================================
 Edge  Layer Pins  Ports
 ===== ===== ===== =========================================================
-west  M4    552   ``rx_valid``, ``rx_client``, ``rx_data``, from y = 79.1 to
-                  265.9 um
+west  M4    552   ``rx_valid``, ``rx_client``, ``rx_data``, from y = 106.956
+                  to 247.212 um
 east  M4    535   ``tx_valid``, ``tx_ready``, ``tx_block``,
-                  ``tx_slot_group``, ``tx_calendar``, from y = 152.2 to
-                  267.2 um
+                  ``tx_slot_group``, ``tx_calendar``, from y = 191.532 to
+                  256.044 um
 south M5    120   ``clk`` at x = 199.596 um, the die centre; ``pclk``,
                   ``rst_n``, ``presetn`` and the APB pins, most of them
-                  between x = 337.7 and 356.7 um; ``scan_in[i]`` at
-                  x = (i + 0.5) 24.948 um with ``scan_out[i]`` 0.96 um
-                  east of it; ``scan_en`` and ``scan_mode``
+                  between x = 305.004 and 335.628 um; ``scan_in[i]``
+                  within 0.018 um of x = (i + 0.5) 24.948 um with
+                  ``scan_out[i]`` 0.960 or 1.008 um east of it;
+                  ``scan_en`` and ``scan_mode``
 ===== ===== ===== =========================================================
 
 The block's signal routing stays on M1 to M7. The abstract blocks every layer
@@ -104,24 +105,25 @@ Clocks
 setup and 8 ps of hold uncertainty, and the block's cells and wires carry a
 derate of 5% early and late (10% on the banks).
 
-======== ======== ============================ ============================ ================
-Clock    Period   Mean arrival at the          Tree in the model, min to    Model's minimum
-                  registers, slow / fast (ps)  max, slow / fast (ps)        period, slow /
-                                                                            fast (ps)
-======== ======== ============================ ============================ ================
-``clk``  1000 ps  346.7 / 210.5                293 to 403 / 182 to 267      983.4 / 623.3
-``pclk`` 10000 ps 55.5 / 33.1                  43 to 50 / 27 to 30          526.2 / 290.6
-======== ======== ============================ ============================ ================
+======== ======== ============================ ================================ ================
+Clock    Period   Mean arrival at the          Tree in the model, min to max,   Model's minimum
+                  registers, slow / fast (ps)  slow / fast (ps)                 period, slow /
+                                                                                fast (ps)
+======== ======== ============================ ================================ ================
+``clk``  1000 ps  341.1 / 205.0                285.6 to 372.2 / 176.6 to 233.7  982.2 / 610.6
+``pclk`` 10000 ps 55.9 / 33.1                  41.4 to 48.7 / 26.1 to 29.4      554.0 / 311.4
+======== ======== ============================ ================================ ================
 
 The clock tree is built inside the block from each clock pin, and the models
-hold it inside their arcs, counted from the pin. Time the models with
-propagated clocks, because with ideal clocks the port slacks move by about the
-clock latency. The models' setup and hold checks already carry the block's
-derates, and their clock-to-output delays do not. Derate the model's delays
-(``set_timing_derate -cell_delay``) as you derate your own cells, and leave its
-checks as they are. The pin loads are 8.8 fF on ``clk`` and 3.1 fF on ``pclk``
-at the slow corner. Note that the models' ``area`` is the area of the cells
-(65,162 um2). The outline is in the abstract.
+hold it inside their arcs, counted from the pin. The tree figures above are
+read at 0 ps transition on the clock pin and grow with the transition. Time the
+models with propagated clocks, because with ideal clocks the port slacks move
+by about the clock latency. The models' setup and hold checks already carry the
+block's derates, and their clock-to-output delays do not. Derate the model's
+delays (``set_timing_derate -cell_delay``) as you derate your own cells, and
+leave its checks as they are. The pin loads are 11.4 fF on ``clk`` and 4.1 fF
+on ``pclk`` at the slow corner. Note that the models' ``area`` is the area of
+the cells (64,804 um2). The outline is in the abstract.
 
 The register crossing between the clocks is bounded inside the block. Paths
 from ``pclk`` to ``clk`` are bounded by 2000 ps and paths from ``clk`` to
@@ -135,7 +137,7 @@ Resets
 asserted asynchronously and released through a two-flop synchronizer in its
 own domain, so ``clk`` must run while ``rst_n`` is low and ``pclk`` while
 ``presetn`` is low. The block bounds each reset from its pin to the
-synchronizer flops by 1000 ps and checks no hold, with 807.0 ps of slack at
+synchronizer flops by 1000 ps and checks no hold, with 795.9 ps of slack at
 the slow corner. The models give that bound as setup arcs from both resets to
 ``clk`` and ``pclk``. The outputs of each domain and the behaviour of the
 other domain during a reset are given in the Dorado-OFM interface, Resets.
@@ -154,23 +156,24 @@ minimum budget of 0 ps at every port.
 Ports                    Clock  Budget (ps) Setup slack,   Hold slack,
                                             slow (ps)      fast (ps)
 ======================== ====== =========== ============== ==============
-``rx_*`` inputs          clk    500         65.3           20.0
-``tx_ready``             clk    400         183.4          16.8
-``tx_*`` outputs         clk    400         102.9          19.0
-``apb_*`` inputs         pclk   4000        5525.9         11.6
-``apb_*`` outputs        pclk   4000        5777.2         44.8
-``scan_in``              clk    400         326.0          15.2
-``scan_out``             clk    400         216.4          38.3
+``rx_*`` inputs          clk    500         92.0           15.3
+``tx_ready``             clk    400         189.9          22.3
+``tx_*`` outputs         clk    400         125.8          30.5
+``apb_*`` inputs         pclk   4000        5529.3         12.6
+``apb_*`` outputs        pclk   4000        5769.7         47.0
+``scan_in``              clk    400         292.1          12.0
+``scan_out``             clk    400         241.3          40.3
 ======================== ====== =========== ============== ==============
 
 Chain 15 of ``scan_in`` and ``scan_out`` holds the ``pclk`` registers and has
 a budget of 4000 ps on ``pclk``.
 
 The slacks are the block's own, on its routed wires. Read in a top with these
-budgets, the timing models gave every group positive slack within 20 ps of
-the table. The largest differences were pessimistic, 17 ps of setup at the
-``tx`` outputs. Where the models came out optimistic, it was by at most 4 ps,
-in the hold at ``tx_ready``.
+budgets, the timing models gave every group but the scan ports positive
+slack within 20 ps of the table. The largest differences were pessimistic,
+12.6 ps of setup at the ``tx`` outputs at the slow corner. Where the models
+came out optimistic, it was by at most 2.5 ps, in the setup at the ``rx``
+inputs at the slow corner.
 
 The views are of the functional mode, with ``scan_mode`` and ``scan_en`` held
 at 0, in which the chain ends are timed like the shim's pins. In scan shift
@@ -208,29 +211,29 @@ the earliest. The bank takes it at the edge that ends W9. A word waits for at
 most 79 writes of its bank, which is within about 130 cycles (the
 specification, Write path).
 
-================================== ================ ====== ============== ======== ========== =========== ===========
-Instance                           Lower-left       Orient Slots in       Grant to ``clk``    Read slack, Hold slack,
-                                   corner (um)             round 0        encoder  arrival,   slow (ps,   fast (ps,
-                                                                          input    slow (ps)  est.)       est.)
+================================== ================ ====== ============== ======== ============== =========== ===========
+Instance                           Lower-left       Orient Slots in       Grant to ``clk``        Read slack, Hold slack,
+                                   corner (um)             round 0        encoder  arrival,       slow (ps,   fast (ps,
+                                                                          input    slow (ps)      est.)       est.)
                                                                           (cycles)
-================================== ================ ====== ============== ======== ========== =========== ===========
-``u_frame_buffer.u_bank_0.u_ram``  2.160, 2.160     MY     0 16 32 48 64  9        300 to 346 723.6       14.7
-``u_frame_buffer.u_bank_1.u_ram``  84.152, 2.160    R0     1 17 33 49 65  9        360 to 412 646.8       18.1
-``u_frame_buffer.u_bank_2.u_ram``  100.872, 2.160   MY     2 18 34 50 66  9        348 to 398 654.6       18.3
-``u_frame_buffer.u_bank_3.u_ram``  182.864, 2.160   R0     3 19 35 51 67  9        349 to 400 657.0       19.8
-``u_frame_buffer.u_bank_4.u_ram``  199.584, 2.160   MY     4 20 36 52 68  9        341 to 390 670.8       15.4
-``u_frame_buffer.u_bank_5.u_ram``  281.576, 2.160   R0     5 21 37 53 69  9        338 to 388 668.5       16.0
-``u_frame_buffer.u_bank_6.u_ram``  298.296, 2.160   MY     6 22 38 54 70  9        337 to 386 659.2       14.5
-``u_frame_buffer.u_bank_7.u_ram``  380.288, 2.160   R0     7 23 39 55 71  9        337 to 386 660.6       16.3
-``u_frame_buffer.u_bank_8.u_ram``  2.160, 240.960   MY     8 24 40 56 72  9        356 to 411 641.3       18.7
-``u_frame_buffer.u_bank_9.u_ram``  84.152, 240.960  R0     9 25 41 57 73  9        345 to 395 661.2       19.1
-``u_frame_buffer.u_bank_10.u_ram`` 100.872, 240.960 MY     10 26 42 58 74 9        355 to 407 635.1       16.7
-``u_frame_buffer.u_bank_11.u_ram`` 182.864, 240.960 R0     11 27 43 59 75 9        348 to 398 654.9       16.7
-``u_frame_buffer.u_bank_12.u_ram`` 199.584, 240.960 MY     12 28 44 60 76 9        342 to 393 671.1       16.3
-``u_frame_buffer.u_bank_13.u_ram`` 281.576, 240.960 R0     13 29 45 61 77 9        343 to 394 665.3       16.6
-``u_frame_buffer.u_bank_14.u_ram`` 298.296, 240.960 MY     14 30 46 62 78 9        341 to 391 656.6       16.5
-``u_frame_buffer.u_bank_15.u_ram`` 380.288, 240.960 R0     15 31 47 63 79 9        347 to 398 653.3       18.0
-================================== ================ ====== ============== ======== ========== =========== ===========
+================================== ================ ====== ============== ======== ============== =========== ===========
+``u_frame_buffer.u_bank_0.u_ram``  2.160, 2.160     MY     0 16 32 48 64  9        293.6 to 334.6 717.8       14.0
+``u_frame_buffer.u_bank_1.u_ram``  84.152, 2.160    R0     1 17 33 49 65  9        362.3 to 412.2 655.9       17.0
+``u_frame_buffer.u_bank_2.u_ram``  100.872, 2.160   MY     2 18 34 50 66  9        311.5 to 354.1 718.5       13.7
+``u_frame_buffer.u_bank_3.u_ram``  182.864, 2.160   R0     3 19 35 51 67  9        358.0 to 408.3 665.9       16.0
+``u_frame_buffer.u_bank_4.u_ram``  199.584, 2.160   MY     4 20 36 52 68  9        345.4 to 394.9 655.2       16.6
+``u_frame_buffer.u_bank_5.u_ram``  281.576, 2.160   R0     5 21 37 53 69  9        331.9 to 380.7 676.2       15.8
+``u_frame_buffer.u_bank_6.u_ram``  298.296, 2.160   MY     6 22 38 54 70  9        332.9 to 382.4 673.9       15.6
+``u_frame_buffer.u_bank_7.u_ram``  380.288, 2.160   R0     7 23 39 55 71  9        330.9 to 380.4 667.2       15.1
+``u_frame_buffer.u_bank_8.u_ram``  2.160, 240.960   MY     8 24 40 56 72  9        341.0 to 391.1 667.3       15.4
+``u_frame_buffer.u_bank_9.u_ram``  84.152, 240.960  R0     9 25 41 57 73  9        340.6 to 390.3 667.0       18.3
+``u_frame_buffer.u_bank_10.u_ram`` 100.872, 240.960 MY     10 26 42 58 74 9        298.8 to 340.5 718.0       18.6
+``u_frame_buffer.u_bank_11.u_ram`` 182.864, 240.960 R0     11 27 43 59 75 9        344.8 to 393.6 674.7       14.9
+``u_frame_buffer.u_bank_12.u_ram`` 199.584, 240.960 MY     12 28 44 60 76 9        340.3 to 390.3 661.8       19.0
+``u_frame_buffer.u_bank_13.u_ram`` 281.576, 240.960 R0     13 29 45 61 77 9        342.8 to 392.7 637.3       15.3
+``u_frame_buffer.u_bank_14.u_ram`` 298.296, 240.960 MY     14 30 46 62 78 9        334.6 to 388.3 664.6       15.5
+``u_frame_buffer.u_bank_15.u_ram`` 380.288, 240.960 R0     15 31 47 63 79 9        332.7 to 386.3 671.6       15.1
+================================== ================ ====== ============== ======== ============== =========== ===========
 
 The ``clk`` arrival runs from the early to the late arrival at the bank's
 clock pin. The read slack is that of the path from the bank's clock through
