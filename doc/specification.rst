@@ -476,6 +476,18 @@ function                     The layout's repairs had rebuilt the bypass choice
                              into the logic behind it, where case analysis on
                              ``scan_mode`` no longer cuts the raw reset. The
                              kept terms give the layout fixed gates to hold.
+``ofm_sequencer``: a switch  The bench run ``switch_edge`` failed: a request in
+request counts in the period the cycle of a period's first grant put the new
+of the latest grant, the     calendar into service with the old calendar's
+grant in its own cycle       counts (Cn 350 announced for a client with 2
+included                     slots, data blocks at stuff positions).
+``ofm_apb``: each domain's   The bench run ``reset_split`` failed: with the
+reset reaches the register   state and the request split at the core reset's
+handshake through two flops  edge, every later access waited for an
+of the other clock, and the  acknowledge that never came. ``reset_core``
+raw core reset only holds    failed on a first mend without the hold, which
+back a new request           let a core leaving a 3 ns reset take a write begun
+                             before it.
 ============================ ===================================================
 
 Open items
