@@ -28,6 +28,7 @@ chain-end fix rebuild     routed repair +18.4      0         +10.2  887      0  
 reset terms, port buffers routed repair +16.3      0         +10.2  779      0     53,997        first-full-pass.rst
 bank abstract, M5 straps  routed repair +16.7      0         +10.4  739      0     53,974        first-full-pass.rst
 bank M7 straps            routed repair +34.0      0         +10.1  744      0     53,985        first-full-pass.rst
+switch period, reset sync routed repair +17.8      0         +10.2  729      0     53,797        second-layout.rst
 ========================= ============= ========== ========= ====== ======== ===== ============= ======================
 
 The synthesis area includes the 16 banks (11,236 um2); the placement area is
@@ -35,7 +36,7 @@ standard cells alone. Hold is at the fast corner, from the clock tree on.
 Overflow counts gcell edges over capacity after global routing. DRC counts
 the router's own violations after detailed routing. The routed rows time the
 flow's extraction with the kit's typical rules; the sign-off figures are in
-the record of the first full pass.
+the records of the first full pass and the second layout.
 
 The trial of a deeper write pool for full pace ran the bench and synthesis
 alone, without layout, and is recorded in pool-full-pace.rst.

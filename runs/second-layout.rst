@@ -1,0 +1,177 @@
+Second layout
+=============
+
+The RTL changed in two places after the first full pass, each for a failing
+bench run (the specification, RTL freeze): the sequencer now counts a
+calendar switch request in the period of the latest grant, and each domain's
+reset reaches the register handshake through two flops of the other clock.
+The block was laid out again from synthesis to GDS with the die outline, the
+floorplan and the pins of the first pass, on 8 threads, and signed off group
+by group. The flow scripts and RTL are those of commit 9e2610e.
+
+Switch request at a period's first grant
+----------------------------------------
+
+The engine fixes the next period's count, calendar and loss flag from
+decisions loaded in the cycle before the commit at the period's first grant.
+The sequencer took the switch period from the round in stage 1, so a request
+that reached it in the cycle of that first grant was counted in the old
+period. The engine's decision had been loaded without the request, and the
+new calendar went into service with the old calendar's counts. The bench run
+``switch_edge`` (``make bench-extra``) places one request on that grant by
+stretching one ``pclk`` phase, and six more on the cycles from three before
+to three after it. On the old sequencer it fails::
+
+    [5800] switch request with grant 5760 (round 576 group 0), 0 from the first grant of period 9, expected at period 11
+    BENCH FAIL: cycle 6411 round 640: calendar 0, expected 1
+    BENCH FAIL: round 640 slot 7: client 9 stuff position 4 (Cn 150) carries data(c9,#971)
+
+With the same sequencer and the bench expecting the switch at period 10,
+the model's count checks fire instead ("announced Cn 350 outside [P/8, P-1]
+for 2 slots"). The six neighbouring requests alone pass on the old
+sequencer. A request now counts in the period of the grant made in its own
+cycle, and ``switch_edge`` passes. The run times the request through probes
+bound into the RTL, so it does not run on the netlists.
+
+Core reset during an APB access
+-------------------------------
+
+The APB side's state, request, ready, error and read-data flops each took
+the core reset, asserted asynchronously, as a next-state input. The run
+``reset_split`` starts an ID read, drops ``rst_n`` 0.1 ns before a ``pclk``
+edge, and sets the request flop back to 1 at the edge where the state
+machine leaves REQUEST for the reset, the outcome of a split between the
+two flops. On the old slave the next reads never complete::
+
+    BENCH FAIL: APB access to 000 did not complete
+    BENCH FAIL: read 1 after the core reset: completed 0, apb_slverr 0, data 00000000
+    APB side in state 2 with request 1, core side armed 0
+
+A first mend took the core reset through two ``pclk`` flops for the whole
+state machine. ``reset_core`` then failed: a core leaving a 3 ns reset had
+armed before the APB side saw the reset, and took the write that was in
+HOLD when ``rst_n`` fell (``CLIENT_SETUP[10]`` read 80000037). In the kept
+mend the raw reset holds back a new request until the two-flop copy ends
+the access, and the request is cleared in IDLE and while held back. An
+access in flight now ends with ``apb_slverr`` at the third ``pclk`` edge
+after ``rst_n`` falls, or normally at the first or second edge if the core
+had already acknowledged it, and ``reset_core`` checks both exactly. The
+deposit exercises only the split of state against request. The splits of
+ready against error and of the core side against ``apb_down`` are excluded
+by construction, since those flops take one synchronized copy, and no run
+forces them.
+
+Synthesis and layout
+--------------------
+
+The synthesis recipe also fails now when no leakage price keeps SLVT within
+32% of the cells, and removes the previous netlist first. Synthesis gave
+289,209 cells with 15.3% SLVT at the first price.
+
+=========================== ========= ========= ========== ========= ==========
+Stage                       Cells     Setup     Hold       Overflow  Router
+                            (no fill) (ps)      (ps)       (edges)   violations
+=========================== ========= ========= ========== ========= ==========
+placement                   342,934   -2.7      --         --        --
+clock tree                  370,299   +7.2      +10.0      --        --
+global route                377,518   +1.0      +10.0      729       --
+detailed route              --        +6.1      +4.5       --        0
+routed-design repair        382,214   +17.8     +10.2      --        0
+=========================== ========= ========= ========== ========= ==========
+
+Setup is at the slow corner and hold at the fast one, on the flow's
+extraction, and both rest on the banks' typical-only timing view, so they
+are estimates. Global routing left 729 gcell edges over by 766 tracks,
+against 744 over by 755 in the first pass; 502 of the 543 congested spots
+in its report lie between x = 60 and 160 um, over the write stage's drain.
+The router's routability check predicted a clean route. The repair stage resized 1,589 cells and
+added 4,694 hold buffers and 2 slew buffers. The floorplan, scan, threshold (SLVT 13.7%) and
+keep-out wire checks pass on the routed design, and the scan shift flushes
+all 16 chains of the routed netlist.
+
+Sign-off
+--------
+
+The command (version 1.6d) ran group by group on this layout, each group in
+a memory group of its own with an output folder for it, at most four groups
+at a time.
+
+Logic and layout (``--only size,equiv,structure,crossings,placement,macros,grid``,
+``build/signoff-logic``, 16 minutes, at most 14 GB)::
+
+    OPEN  size         1 of 2 items passed, 87 s
+    PASS  structure    7 of 7 items passed, 174 s
+    PASS  equiv        6 of 6 items passed, 289 s
+    PASS  placement    4 of 4 items passed, 576 s
+    PASS  crossings    6 of 6 items passed, 813 s
+    PASS  grid         7 of 7 items passed, 941 s
+    PASS  macros       7 of 7 items passed, 951 s
+    figures: synth_cells=2.8919e+05 die_area_um2=1.1381e+05 core_area_um2=1.1087e+05 cell_area_um2=53797
+
+The crossing check reads the new reason of the reset entry, and passes with
+the two new synchronizers of the register handshake.
+
+LVS (``--only lvs``, ``build/signoff-lvs``, 11 minutes, at most 20 GB)::
+
+    PASS  lvs          7 of 7 items passed, 632 s
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+
+No net of 387,413 is open, there is no short and all 1,209 ports carry
+their label. LVS and DRC run together in one group of 22 GB ran out of
+memory in the GDS reader and were run apart.
+
+Constraint items on the routed netlist (``signoff run --early
+build/flow/9_final.def``, ``build/signoff-early-final``, 37 minutes), with
+ideal clocks and no parasitics, as that mode always runs::
+
+    PASS  placement    2 of 2 items passed, 153 s
+    PASS  exceptions   3 of 3 items passed, 2209 s
+    PASS  constrained  19 of 19 items passed, 2210 s
+    PASS  sdc          21 of 21 items passed, 2211 s
+
+Gate simulation (``--only gatesim -j 3``, ``build/signoff-gatesim``, 35
+minutes, at most 16 GB) ran the bench's twelve runs on the synthesized and
+the routed netlist, each from three random starts and from all ones::
+
+    PASS  gatesim      24 of 24 items passed, 2100 s
+
+A first start with ``-j 6`` in a 14 GB group lost the routed netlist's
+model build to the memory limit and was run again.
+
+Timing (``--only slack,parasitics,corners,electrical -j 4``,
+``build/signoff-timing``, 2.0 hours, at most 16 GB)::
+
+    PASS  electrical   13 of 13 items passed, 7078 s
+            note: neither Liberty nor the SDC limits fanout
+    PASS  parasitics   3 of 3 items passed, 7092 s
+    PASS  slack        42 of 42 items passed, 7097 s
+            note: paths that touch fakeram_256x64 are estimates: the timing views are typical only
+    PASS  corners      11 of 11 items passed, 7097 s
+    figures: period_ns=1 setup_slack_ns=0.027766 hold_slack_ns=0.009849
+
+===================== ============ =========== ===================================================
+Mode, corner          Setup (ps)   Hold (ps)   Worst path
+===================== ============ =========== ===================================================
+``func``, slow        +27.8        +22.8       setup: APB address holding register to the read-data return register
+``func``, typical     +194.1       +16.2       setup: ``rst_n`` to the core's reset synchronizer
+``func``, fast        +236.2       +9.8        hold: bank 5's write data to a read-capture scan input
+``shift``, slow       +593.7       +22.8       setup: APB address holding register to the read-data return register
+``shift``, typical    +884.1       +16.2       setup: ``presetn`` to ``apb_irq``
+``shift``, fast       +912.4       +9.8
+===================== ============ =========== ===================================================
+
+The figures are read from the check's ``sta.tsv`` and its setup and hold
+reports in ``build/signoff-timing/timing``. The sessions ran one after
+another, each mode and corner in about 20 minutes. The worst setup path
+moved from the writer's period count in the first pass to the register bus,
+whose crossing from ``pclk`` is bounded by its own maximum delay. All
+figures rest on the banks' typical-only view and are estimates.
+
+DRC (``--only drc -j 2``, ``build/signoff-drc``, 74 minutes, at most 14 GB)::
+
+    PASS  drc          3 of 3 items passed, 4420 s
+            note: the deck ran on 232 of the die's 1160 windows; --seed draws others
+            note: 123650 markers lie in 16 rules that stock blocks break too, and are not judged
+
+Only the default draw of windows was run on this layout. The first pass ran
+four draws.
