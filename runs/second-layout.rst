@@ -175,3 +175,75 @@ DRC (``--only drc -j 2``, ``build/signoff-drc``, 74 minutes, at most 14 GB)::
 
 Only the default draw of windows was run on this layout. The first pass ran
 four draws.
+
+Routing (``--only routing -j 4``, ``build/signoff-routing``, 45 minutes, at
+most 23 GB)::
+
+    PASS  routing      6 of 6 items passed, 2681 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    figures: wire_length_um=4.2605e+06
+
+No signal net of 387,411 is open, with no short and no rule violation. A
+first start lost one tile's rules session to the machine's memory, when a
+run of the port clock check was started beside it, and was run again alone
+with the power group.
+
+The clocks item was not run on this layout; its reason in the open items
+still holds with the command at version 1.6d. ``make check-port-clocks``
+stands in, run here one corner after another in a 13 GB memory group::
+
+    Check: port clocks of build/flow/9_final.def at corner SS
+      ok    clk: 1144 port registers, mean 319.3 ps, farthest 25.2 ps from it (u_frame_buffer.g_bank[1].read_word[0]$_DFF_P_/SI), at most 30
+      ok    pclk: 80 port registers, mean 50.9 ps, farthest 0.7 ps from it (u_apb.read_data[21]$_SDFF_PP0_ (launch)), at most 30
+      info  clk: clock gate u_output_fifo.u_output_gate.u_cell/ENA on a port path, clock latency 199.4 ps
+    Check: port clocks of build/flow/9_final.def at corner TT
+      ok    clk: 1144 port registers, mean 240.2 ps, farthest 22.5 ps from it (u_frame_buffer.g_bank[1].read_word[0]$_DFF_P_/SI), at most 30
+      info  clk: clock gate u_output_fifo.u_output_gate.u_cell/ENA on a port path, clock latency 150.2 ps
+      ok    clock pin slew: worst 44.1 ps of 50086 pins (u_frame_buffer.u_bank_14.u_ram/clk), at most 60 at the typical corner
+
+At the fast corner the farthest ``clk`` port register is 20.1 ps from the
+mean. The output FIFO's clock gate is 90.0 ps ahead of the mean at the
+typical corner and is listed, not judged.
+
+Power and drop (``--only power,ir -j 4``, ``build/signoff-power``, 73
+minutes, at most 20 GB)::
+
+    PASS  power        4 of 4 items passed, 3431 s
+            note: the power of fakeram_256x64 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+    PASS  ir           2 of 2 items passed, 4368 s
+            note: static, with ideal supplies: VDD over its 19 pin shapes on M9; VSS over its 19 pin shapes on M9
+    figures: power_mw=178.09
+
+Power is 178.1 mW at the typical corner on the workload run (macros 101.3,
+clock 17.2, leakage 3.2 mW). The drop is 2.24% on VDD (15.7 mV, at a hold
+buffer at (7.8, 238.4) um by the west edge) and 1.61% on VSS (11.3 mV),
+against 3%. Both rest on the banks' Liberty and are estimates.
+
+Function checks and CI
+----------------------
+
+``make ci`` passed on a clean checkout of commit 55c56c2 with an empty HOME
+in 16.6 minutes, with the power group and the port clock check still
+running beside its first minutes::
+
+    PASS  bench        16 of 16 items passed, 71 s
+    PASS  coverage     7 of 7 items passed, 84 s
+    PASS  mutants      2 of 2 items passed, 357 s
+    RESET STATES PASS
+    Bench: test=aligned_line pass in 0.8 s
+    Bench: test=switch_edge pass in 1.2 s
+    Bench: test=reset_split pass in 0.1 s
+
+Mutants are caught 26 of 30, and 17 of 20 in control. The check's proof of
+the survivors ran out of memory beside the other runs and was not made, as
+it notes. Line coverage is 99.6% and branch coverage 99.8%. The twelve runs
+never reach the APB side's core-reset branch in REQUEST (``ofm_apb.v``
+lines 119 to 122): in ``reset_core`` the access in flight is held in HOLD
+or acknowledged first. Only ``reset_split``, outside the twelve, takes that
+branch.
+
+``aligned_full`` (``make bench-open``) still fails on this RTL. Its default
+error limit stops it at the first underflows. Run with ``+max_errors=100000``
+it reports a pool peak of 74 of 80 and 10 pool drops, the figure of the open
+item. The same first underflows come with the bench of commit 455fd63 on
+this RTL and with this bench on the RTL of commit 455fd63.
