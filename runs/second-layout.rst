@@ -247,3 +247,18 @@ error limit stops it at the first underflows. Run with ``+max_errors=100000``
 it reports a pool peak of 74 of 80 and 10 pool drops, the figure of the open
 item. The same first underflows come with the bench of commit 455fd63 on
 this RTL and with this bench on the RTL of commit 455fd63.
+
+RTL against the routed netlist (``--only rtl -j 8``, ``build/signoff-rtl``,
+34 minutes, at most 42 GB with page cache, alone on the machine)::
+
+    PASS  rtl          7 of 7 items passed, 2046 s
+            note: compared only with scan_en = 0
+            note: not a full proof: 7 of 151931 compare points rest on 20000 random cycles (u_write_stage.occupancy[0], u_write_stage.occupancy[1], u_write_stage.occupancy[2] and 4 more)
+
+All 569 outputs, 50,047 of 50,054 registers' next states, every clock,
+edge and reset, and all 1,200 bank inputs are proved equal to the RTL. The
+seven bits of the write stage's occupancy count show no difference in 64
+random runs of 20,000 cycles.
+
+Not run on this layout: the clocks item, further DRC draws, and a whole
+``signoff run`` in one session, which does not fit in the machine's memory.

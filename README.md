@@ -17,18 +17,21 @@ stage's drain into the 16 banks.
 
 **Status: not signed off.** The block has been taken from RTL to GDS, with
 the router's own check free of violations and setup and hold repaired on the
-routed design. The sign-off command was run group by group on that layout,
+routed design, and `make handoff` writes its hand-off views from the routed
+database. The sign-off command was run group by group on that layout,
 since a whole run does not fit in the build machine's 48 GB at this size.
 Setup and hold at every mode and corner, slew, capacitance and port buffers, static drop, power, the routed netlist against the RTL, equivalence, structure, crossings, routing (rules, opens and shorts), DRC, LVS, placement, macros and the supply grid pass. Gate simulation of the synthesized and the routed netlists passes, and the sdc, constrained and exceptions items pass on the routed netlist in the command's early mode. The size fails and is listed. With `tx_ready` held high and the clients above the line rate, beyond the ingress rule, the pool drops words, and that run is listed too. The clocks item has no verdict, because its run outlasts the build machine's window; the project's own check of the port registers' clock arrival stands in and passes (below).
 
 ## Targets and results
 
 Bench, coverage and mutant figures come from the twelve runs of the bench
-and the extra run `aligned_line` at commit b2e6ce0, as CI runs them. Layout figures come from the flow of
-commit 190778b on the RTL of commit a8e3479 (runs/first-full-pass.rst,
-Bank M7 straps), and the sign-off figures from the command run on that
-layout, group by group, with an output folder for each group. The picture
-is of that layout.
+and the extra runs `aligned_line`, `switch_edge` and `reset_split` at
+commit 55c56c2, as CI runs them. Layout figures come from the flow of commit
+9e2610e (runs/second-layout.rst), and the sign-off figures from the
+command run on that layout, group by group, with an output folder for each
+group. The picture is of that layout. The banks have only a typical timing
+view, which the flow and the sign-off derate by 10% at every corner, so the
+timing, clock and power figures that rest on it are estimates, marked *est.*
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -36,37 +39,40 @@ is of that layout.
 | Throughput, `tx_ready` high | 8000 blocks/kcycle | 8000 (`peak`) | met |
 | Grant to encoder input, every bank | at most 9, spread 0 | 9 in every run, every block timed | met |
 | No word lost, calendar switch in traffic | no loss | no loss (`switch`, `stop`) | met |
+| Switch request on a period's first grant | new calendar's counts from the switch period | the request counts in that period and switches two periods later; seven requests from three cycles before to three after the grant (`switch_edge`, `make bench-extra`) | met |
+| Core reset during an APB access | access ends with `apb_slverr`, later accesses complete | `reset_core` exact to the `pclk` edge; `reset_split` forces the split of state and request at the reset's edge and the next reads complete (`make bench-extra`) | met |
 | Write pool within the ingress rule | no drop | peak 72 of 80 at the shim's pace (`aligned`), 73 with `tx_ready` held high and the clients at the line rate (`aligned_line`, `make bench-extra`) | met |
 | Write pool above the line rate with `tx_ready` held high, beyond the rule | listed while a run fails | `busy` passes at a peak of 67; `aligned_full` drops 10 words at a peak of 74 (`make bench-open`) | open |
 | Line and branch coverage | 90% | every item passes, four reasoned exclusions | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 (CI on commit b2e6ce0) | met |
-| Cells | 100,000, at most 150,000 | 286,291, buffers and ties aside (288,877 synthesized) | open |
-| Global-route overflow | none | 744 gcell edges over by 755 tracks; routability check clean | open |
-| Detailed routing | no violation, no antenna fault | router: 0 and 0; sign-off routing check: 0 violations, 0 of 386,182 signal nets open, 0 shorts (`build/signoff-routing`; runs/first-full-pass.rst, Bank M7 straps); the kit has no antenna rules | met |
-| Setup and hold, flow's extraction | not negative | +34.0 ps, +10.1 ps after the routed-design repair | met |
-| Sign-off timing, every mode and corner | not negative | slack passes 42 of 42 items, every mode and corner (`build/signoff-timing`); worst setup +41.7 ps at the slow corner, worst hold +9.4 ps at the fast corner | met |
-| Slew, capacitance, fanout, port buffers | sign-off | slew, capacitance and port buffers pass at every mode and corner; neither Liberty nor the constraints limit fanout, as the check notes (`build/signoff-timing`) | met |
-| Constraints, exceptions, constrained paths | sign-off | sdc, constrained and exceptions pass on the routed netlist in the early mode, with ideal clocks and no parasitics (`build/signoff-early-final`), and on the placed design in CI | met |
-| Clock tree: port registers, clock pin slew | sign-off | no verdict: the item's run takes about 7 hours, longer than a run can last here (`dorado_ofm:clocks`, reason starts with 'tool:'). Stand-in `make check-port-clocks` passes: `clk` port registers within 20.0 ps of their mean at the slow corner, `pclk` within 0.5 ps, clock pin slew 44.5 ps at the typical corner; the output FIFO's clock gate on the `tx_ready` path is 84.5 ps early and is not judged | open |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 (CI on commit 55c56c2) | met |
+| Cells | 100,000, at most 150,000 | 286,786, buffers and ties aside (289,193 synthesized) | open |
+| Global-route overflow | none | 729 gcell edges over by 766 tracks; routability check clean | open |
+| Detailed routing | no violation, no antenna fault | router: 0 and 0; sign-off routing check: 0 violations, 0 of 387,411 signal nets open, 0 shorts (`build/signoff-routing`); the kit has no antenna rules | met |
+| Setup and hold, flow's extraction | not negative | +17.8 ps, +10.2 ps after the routed-design repair (*est.*) | met |
+| Sign-off timing, every mode and corner | not negative | slack passes 42 of 42 items, every mode and corner (`build/signoff-timing`); worst setup +27.8 ps at the slow corner, on the register bus from the APB side's address holding register to the read-data return register, worst hold +9.8 ps at the fast corner (*est.*) | met |
+| Slew, capacitance, fanout, port buffers | sign-off | slew, capacitance and port buffers pass at every mode and corner, 13 of 13 items; neither Liberty nor the constraints limit fanout, as the check notes (`build/signoff-timing`) | met |
+| Constraints, exceptions, constrained paths | sign-off | sdc 21 of 21, constrained 19 of 19 and exceptions 3 of 3 pass on the routed netlist in the early mode, with ideal clocks and no parasitics (`build/signoff-early-final`), and on the placed design in CI | met |
+| Clock tree: port registers, clock pin slew | sign-off | no verdict: the item's run takes about 7 hours, longer than a run can last here (`dorado_ofm:clocks`, reason starts with 'tool:'). Stand-in `make check-port-clocks` passes: `clk` port registers within 25.2 ps of their mean at the slow corner, `pclk` within 0.7 ps, clock pin slew 44.1 ps at the typical corner (*est.*); the output FIFO's clock gate on the `tx_ready` path is 90.0 ps early at the typical corner and is not judged | open |
 | Routed netlist equal to the synthesized one | sign-off | pass | met |
 | Structure of the routed netlist | sign-off | pass, five unread write-data bits listed | met |
 | Clock-domain crossings | sign-off | pass, 6 of 6 | met |
 | Layout checks: placement, macros, grid | sign-off | pass | met |
-| Power | sign-off | 176.0 mW at the typical corner on the bench's workload run, `func`, `clk` at 1 ns, 4 of 4 items pass (`build/signoff-power`; glitches left out and the banks counted only as their Liberty gives, as the check notes) | met |
-| Static drop | 3% | 2.21% on VDD (15.4 mV), 1.76% on VSS, fed over the M9 pins, with the banks' own M5 and M7 straps (`build/signoff-power`); 3.64% and 3.26% with the M5 straps alone | met |
-| LVS of the GDS | sign-off | pass, 7 of 7: 0 of 386,184 nets open, 0 shorts, every port labelled (`build/signoff-decks`) | met |
-| DRC of the GDS | sign-off | no judged marker in any of four draws of 232 of the 1,160 windows (default, `--seed 2`, `--seed 3` and `--seed 4`), with the banks drawn from the corrected copy of their abstract (`build/signoff-decks`, `build/signoff-drc2`, `build/signoff-drc3`, `build/signoff-drc4`); the draws may overlap, other windows not run | met |
-| RTL against the routed netlist | sign-off | pass: 569 of 569 outputs, 50,043 of 50,050 registers' next states, every clock, reset and bank input proved; the 7 bits of the write stage's occupancy count rest on 64 random runs of 20,000 cycles with no difference, so it is not a full proof, as the check notes (`build/signoff-rtl`, 37 minutes, 35 GB) | met |
-| Gate simulation | sign-off | pass: the twelve runs on the synthesized and the routed netlist, each from three random starts and from all ones, 24 of 24 items (`build/signoff-gatesim2`, with the bench of commit b2e6ce0, 29 minutes) | met |
-| SLVT share | at most 32% | 14.1% routed | met |
+| Power | sign-off | 178.1 mW at the typical corner on the bench's workload run, `func`, `clk` at 1 ns, 4 of 4 items pass (`build/signoff-power`; glitches left out and the banks counted only as their Liberty gives, as the check notes) (*est.*) | met |
+| Static drop | 3% | 2.24% on VDD (15.7 mV), 1.61% on VSS, fed over the M9 pins, with the banks' own M5 and M7 straps (`build/signoff-power`) (*est.*) | met |
+| LVS of the GDS | sign-off | pass, 7 of 7: 0 of 387,413 nets open, 0 shorts, every port labelled (`build/signoff-lvs`) | met |
+| DRC of the GDS | sign-off | no judged marker in the default draw of 232 of the 1,160 windows, with the banks drawn from the corrected copy of their abstract (`build/signoff-drc`, 74 minutes); other windows not run on this layout | met |
+| RTL against the routed netlist | sign-off | pass: 569 of 569 outputs, 50,047 of 50,054 registers' next states, every clock, reset and bank input proved; the 7 bits of the write stage's occupancy count rest on 64 random runs of 20,000 cycles with no difference, so it is not a full proof, as the check notes (`build/signoff-rtl`, 34 minutes, at most 42 GB with page cache) | met |
+| Gate simulation | sign-off | pass: the twelve runs on the synthesized and the routed netlist, each from three random starts and from all ones, 24 of 24 items (`build/signoff-gatesim`, 35 minutes) | met |
+| SLVT share | at most 32% | 13.7% routed | met |
 | Utilization at the floorplan, aspect | 52%, 1.4:1 | 51.4% of the frozen core, 399.168 x 285.120 um | met |
 | Keep-out, pins by edge, bank rows, 16 chains | floorplan rules | the floorplan check passes on the placed design (CI) and the routed design | met |
 | Control outputs after reset | never unknown | none unknown (`make reset-states`) | met |
-| Scan chains flush in shift | every bit at every output | 16 chains pass on the placed netlist in CI and on the routed netlist of the flow of commit 190778b (`make scan-shift`) | met |
+| Scan chains flush in shift | every bit at every output | 16 chains pass on the placed netlist in CI and on the routed netlist (`make scan-shift`) | met |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC; integration and per-bank note | `make handoff` writes them from the routed database, and `make check-handoff` reads each back and passes: the abstract against the technology LEF and the netlist, the SDC and SPEF against the netlist, and each timing model at the port budgets within 20 ps of the block's own slack (*est.*); doc/integration.rst | met |
 
 ## RTL freeze
 
-The RTL is frozen at commit e0f3175, with one change since (commit a8e3479, the reset bypass as kept terms, from the crossing check's report). The die outline is 399.168 x 285.120 um
+The RTL is frozen at commit e0f3175, with three changes since, each listed with its reason in the specification's RTL freeze section: the reset bypass as kept terms (commit a8e3479, from the crossing check's report), the sequencer's switch period (commit a21f218, bench run `switch_edge`) and the reset crossing of the register handshake (commit 00b05eb, bench runs `reset_split` and `reset_core`). The die outline is 399.168 x 285.120 um
 (113,810.8 um2), with a core of 394.848 x 280.800 um, which 52% utilization
 of the synthesized cells, flops at their scan size, and banks gives at
 1.4:1. The specification's RTL freeze section gives the rule for later
@@ -91,12 +97,17 @@ Closed in this state:
   placed design, coverage in CI, and the own checks of reset states, scan
   shift and the floorplan on the placed and the routed design, and of routed
   wires over the keep-out.
+- Hand-off views of the routed block (abstract LEF, netlist, SPEF, SDC,
+  timing models at the slow and fast corners, GDS) from `make handoff`,
+  their read-back in `make check-handoff`, and the integration note with
+  the per-bank placement and latency table (doc/integration.rst).
 
 Open (each with its figure in `signoff/pending` and `runs/`):
 
 - The design is 2.9 times the planned cell count (the specification's Size
   section). At this size a whole sign-off run does not fit in 48 GB, so the
-  groups were run one at a time.
+  groups were run apart, up to four at a time, each in a memory group of
+  its own.
 - The ingress rule bounds each client's rate by its slots at the FlexE
   line rate, since ODU traffic is constant-rate. Within it the pool holds
   with `tx_ready` held high (`aligned_line`, peak 73 of 80). Above the line
@@ -104,13 +115,15 @@ Open (each with its figure in `signoff/pending` and `runs/`):
   10 words at a peak of 74 (`make bench-open`, run `aligned_full`). That run
   stays listed while it fails; a trial at 128 entries held its nominal
   periods for 57,257 more cells and was not kept (runs/pool-full-pace.rst).
-- Global routing leaves 744 gcell edges over capacity; detailed routing
+- Global routing leaves 729 gcell edges over capacity; detailed routing
   closes regardless.
 - The store holds 51 rounds per client, short of 256 words per client.
 - The calendar switch is not aligned to the FlexE overhead frame.
-- `make ci` took 18.0 minutes on a clean checkout of commit 635b2ca with
-  an empty HOME and the machine to itself, 19.8 minutes on commit b2e6ce0
-  and 20.3 minutes on commit 6a62596, against the 20 aimed at. The early sign-off sets the length: run
+- `make ci` took 16.6 minutes on a clean checkout of commit 55c56c2 with
+  an empty HOME, with two sign-off groups still running beside its first
+  minutes, 18.0 minutes on commit 635b2ca with the machine to itself, 19.8
+  minutes on commit b2e6ce0 and 20.3 minutes on commit 6a62596, against the
+  20 aimed at. The early sign-off sets the length: run
   alone on the placed design it takes 16.5 minutes (5.5 for the six timing
   sessions side by side, 10.5 for the constraint audit of each mode on one
   core), after 3 minutes of synthesis and placement.
@@ -121,12 +134,13 @@ Open (each with its figure in `signoff/pending` and `runs/`):
   the build machine. It is listed with a reason that starts with 'tool:'.
   A second attempt with version 1.6d of the command also timed its first
   pair alone (21.1 minutes) and was stopped.
+  It was not started again on this layout: the command is still at version
+  1.6d, and the other groups needed the machine's memory.
   The project's own `make check-port-clocks` stands in and passes, but it
-  does not judge the output FIFO's clock gate, whose clock is 84.5 ps ahead
-  of the port registers' mean at the typical corner. In the sign-off's
-  timing run the gating check at that gate's enable keeps 208 ps of setup
-  slack from `tx_ready` at the slow corner and at least 135 ps of hold slack
-  at every corner.
+  does not judge the output FIFO's clock gate, whose clock is 90.0 ps ahead
+  of the port registers' mean at the typical corner. The gating check at
+  that gate's enable is among the paths of the sign-off's timing run, whose
+  slack items pass at every mode and corner.
 
 ## Building
 
@@ -143,6 +157,7 @@ versions and which step each runs are listed in `tools/README.rst`.
 | `make cts`, `make groute` | clock tree, global route |
 | `make route`, `make eco`, `make finish`, `make gds` | fill and detailed route, setup and hold repair on the routed design, extraction, GDS |
 | `make signoff` | the GDS, then `signoff run signoff/dorado_ofm.toml` and the project's own checks (reset states, scan shift of the routed netlist, routed-design checks, port registers' clocks); passes only on SIGNOFF PASS. The block is flat, so there is no timing across a hierarchy to check |
+| `make handoff`, `make check-handoff` | hand-off views of the routed block in `build/flow/handoff/` (GDS, abstract LEF, netlist, SPEF, functional SDC, timing models at the slow and fast corners), and their read-back against the technology LEF, the netlist and the port budgets |
 | `make check-final` | floorplan, scan and threshold targets of the routed design, and no M1 to M4 wire over the keep-out |
 | `make check-port-clocks` | clock arrival at the port registers against their mean, and clock pin slew, of the routed design at every corner |
 | `make equivalence` | placed netlist against the RTL |
@@ -152,7 +167,7 @@ versions and which step each runs are listed in `tools/README.rst`.
 | `make reset-states` | four-state simulation: no control output unknown after each reset |
 | `make scan-shift` | flushes every scan chain of the placed netlist in shift mode |
 | `make bench` | the testbench runs in Verilator |
-| `make bench-extra` | runs outside the sign-off's list of twelve (`aligned_line`) |
+| `make bench-extra` | runs outside the sign-off's list of twelve, on the RTL with the probes of `tb/bench.f` (`aligned_line`, `switch_edge`, `reset_split`) |
 | `make bench-open` | runs that fail on the frozen RTL, each an open item (`aligned_full`) |
 | `make picture`, `make picture-final` | PNG of the placed or the routed design |
 
@@ -170,5 +185,5 @@ may be a link to a folder elsewhere.
 | `tools/` | the tool layer: make include, synthesis script, equivalence job |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, the specification's locked limits, open items |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration note, design review |
 | `runs/` | table of runs and their records |
