@@ -101,9 +101,10 @@ with its supply fed there. Each bank draws 3.5 mW at full access.
 Clocks
 ------
 
-``clk`` and ``pclk`` are asynchronous to each other. Each clock has 30 ps of
-setup and 8 ps of hold uncertainty, and the block's cells and wires carry a
-derate of 5% early and late (10% on the banks).
+``clk`` and ``pclk`` are asynchronous to each other, and ``clk`` must run at
+least twice as fast as ``pclk`` (Dorado-OFM interface, APB access). Each clock
+has 30 ps of setup and 8 ps of hold uncertainty, and the block's cells and wires
+carry a derate of 5% early and late (10% on the banks).
 
 ======== ======== ============================ ================================ ================
 Clock    Period   Mean arrival at the          Tree in the model, min to max,   Model's minimum

@@ -135,10 +135,10 @@ E6                              transfer complete
 
 At the nominal clocks four ``clk`` cycles are shorter than one ``pclk`` cycle,
 so an access to the running core has five wait states and, with its setup
-phase, takes seven ``pclk`` cycles (70 ns). With a slower ``clk`` the
-acknowledge can miss E3 and the access takes longer, so you must wait for
-``apb_ready`` rather than count cycles. A refused access takes the same time as
-any other.
+phase, takes seven ``pclk`` cycles (70 ns). ``clk`` must run at least twice as
+fast as ``pclk``. Below 1.0 GHz the acknowledge can miss E3 and the access
+takes longer, so you must wait for ``apb_ready`` rather than count cycles. A
+refused access takes the same time as any other.
 
 A write has taken effect in the core before ``apb_ready`` rises, and a read
 returns the value that the register held in the ``clk`` cycle of the access.
@@ -172,7 +172,8 @@ client setup change while the client runs                        enable takes ef
                                                                  start and stop; a nominal count is used for the
                                                                  next count fixed after the write
 word for a client that is disabled, armed or beyond its reach    dropped and counted in ``DROPS[c]``
-APB access while the core is in reset                            completes at once with ``apb_slverr``
+APB access while the core is in reset                            completes with ``apb_slverr``, at the times
+                                                                 given under Resets
 ================================================================ ===============================================
 
 Note that a slot list takes up to 200 ``clk`` cycles to build after a calendar
@@ -219,8 +220,9 @@ register handshake there takes it through two more flops.
    * - ``apb_addr``, ``apb_sel``, ``apb_enable``, ``apb_write``,
        ``apb_wdata``
      - --
-     - each access completes after one wait state with ``apb_slverr`` and
-       never reaches the core
+     - from the third ``pclk`` edge after ``rst_n`` falls, each access
+       completes after one wait state with ``apb_slverr`` and never reaches
+       the core
      - ignored, and no access completes
    * - ``apb_ready``
      - 0
@@ -232,7 +234,8 @@ register handshake there takes it through two more flops.
      - low
    * - ``apb_rdata``
      - 0
-     - 0
+     - 0, but for a read that completes as normal at the first or second
+       ``pclk`` edge after ``rst_n`` falls
      - 0
    * - ``apb_irq``
      - 0
@@ -250,8 +253,9 @@ register handshake there takes it through two more flops.
 
 When both domains are in reset, the ports behave as with the core in reset,
 except that ``apb_ready`` stays low and no access completes. If ``presetn``
-is released first, an access sampled in the first two ``pclk`` edges after the
-APB side leaves reset takes two more wait states before its ``apb_slverr``.
+is released first, an access sampled at the first ``pclk`` edge after the APB
+side leaves reset takes two more wait states before its ``apb_slverr``, and one
+sampled at the second edge one more.
 
 From the cycle in which the core leaves reset it grants slot groups whenever it
 has credit. All clients are disabled, both calendars are unassigned and

@@ -360,8 +360,9 @@ while either domain is in reset, so no request is lost or invented.
 State                         Behaviour
 ============================= ==============================================
 core in reset                 ``tx_valid`` low, ingress words ignored, all
-                              state cleared; an APB access completes at once
-                              with ``apb_slverr``
+                              state cleared; an APB access completes with
+                              ``apb_slverr``, at the times the interface
+                              gives
 core leaves reset             the sequencer grants from the first cycle with
                               credit; all clients disabled, both calendars
                               unassigned, calendar 0 active; the register
