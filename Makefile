@@ -158,7 +158,9 @@ $(HANDOFF_DIR)/dorado_ofm.gds: $(FLOW_DIR)/9_final.gds
 
 # Read-back of the hand-off views
 # The abstract, netlist, constraints and parasitics are read together, and
-# each timing model is wrapped in a top that applies the port budgets.
+# each timing model is wrapped in a top that applies the port budgets. Each
+# model is then written again with no drive on the clock pins and compared
+# with the hand-off model, table by table.
 .PHONY: check-handoff
 check-handoff: handoff
 	@echo "Check: hand-off views"
@@ -172,6 +174,13 @@ check-handoff: handoff
 	    openroad -no_init -exit scripts/check_handoff_model.tcl > $(FLOW_DIR)/check_handoff_$$corner.log 2>&1 \
 	    || { grep -E '^(Check|  FAIL|Error)' $(FLOW_DIR)/check_handoff_$$corner.log; exit 1; }; \
 	  grep -E '^(Check|  ok|  info|  FAIL)' $(FLOW_DIR)/check_handoff_$$corner.log; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) CHECK_CORNER=$$corner \
+	    CHECK_MODEL=$(FLOW_DIR)/check_handoff_undriven_$$corner.lib \
+	    $(ROUTER) -no_init -threads $(THREADS) -exit scripts/check_handoff_drive.tcl > $(FLOW_DIR)/check_handoff_drive_$$corner.log 2>&1 \
+	    || { grep -E '^(Check|Error)' $(FLOW_DIR)/check_handoff_drive_$$corner.log; exit 1; }; \
+	  grep -E '^Check' $(FLOW_DIR)/check_handoff_drive_$$corner.log; \
+	  python3 scripts/compare_models.py $(HANDOFF_DIR)/dorado_ofm_$$corner.lib \
+	    $(FLOW_DIR)/check_handoff_undriven_$$corner.lib || exit 1; \
 	done
 
 # Static drop trial of the clock-tree database

@@ -45,7 +45,9 @@ with the SDC and SPEF, and each timing model in a top that applies the port
 budgets below. It fails if a pin lies off the outline or on the wrong edge, if
 the netlist and abstract disagree, if a constraint names an object that the
 netlist lacks, if a driver with a load has no parasitics, or if a model's port
-slack is negative or more than 20 ps from the block's own.
+slack is negative or more than 20 ps from the block's own. It then writes each
+model again with no driving cell on ``clk`` and ``pclk`` and fails if any
+table point that both models hold differs by more than 0.5 ps.
 
 Outline and pins
 ----------------
@@ -117,10 +119,12 @@ Clock    Period   Mean arrival at the          Tree in the model, min to max,   
 
 The clock tree is built inside the block from each clock pin, and the models
 hold it inside their arcs, counted from the pin. The tree figures above are
-read at 0 ps transition on the clock pin and grow with the transition. Time the
-models with propagated clocks, because with ideal clocks the port slacks move
-by about the clock latency. The models' setup and hold checks already carry the
-block's derates, and their clock-to-output delays do not. Derate the model's
+read at 0 ps transition on the clock pin and grow with the transition. The
+arcs count no driving cell at the clock pins: they start at the transition
+that your clock tree gives the pin. Time the models with propagated clocks,
+because with ideal clocks the port slacks move by about the clock latency. The
+models' setup and hold checks already carry the block's derates, and their
+clock-to-output delays do not. Derate the model's
 delays (``set_timing_derate -cell_delay``) as you derate your own cells, and
 leave its checks as they are. The pin loads are 11.4 fF on ``clk`` and 4.1 fF
 on ``pclk`` at the slow corner. Note that the models' ``area`` is the area of

@@ -260,5 +260,32 @@ edge and reset, and all 1,200 bank inputs are proved equal to the RTL. The
 seven bits of the write stage's occupancy count show no difference in 64
 random runs of 20,000 cycles.
 
+Hand-off models and the clock pins' drive
+-----------------------------------------
+
+The block's constraints drive every input through a BUFx4, ``clk`` and
+``pclk`` too, and the hand-off models are written under them. A model that
+counted that buffer into its arcs would move the top's clock-to-output and
+hold figures by its delay, about 25 ps. ``make check-handoff`` now writes each
+corner's model again, in a session of its own, with the same constraints but
+no driving cell on the two clock pins, and compares it with the hand-off
+model table by table at the index points that both hold
+(``scripts/compare_models.py``). On this layout (4.4 minutes for the whole
+check)::
+
+    Check: driving cell on 620 of 622 inputs
+    Check: slow model without a drive on clk and pclk written to build/flow/check_handoff_undriven_slow.lib
+    Models: 2404 arcs, 232331 common table points, largest difference 0.09 (tx_block[373] from clk rising_edge rise_transition at 46.08, 0.0: 285.53 and 285.62)
+    Check: driving cell on 620 of 622 inputs
+    Check: fast model without a drive on clk and pclk written to build/flow/check_handoff_undriven_fast.lib
+    Models: 2404 arcs, 227164 common table points, largest difference 0.00 (none)
+
+The models therefore count no drive on the clock pins. The fast hand-off
+session, which read the SPEF as this one does, agrees exactly; the slow one
+extracted the parasitics itself before reading the SPEF, the likely source of
+its 0.09 ps, which was not traced further. The comparison fails on the slow hand-off model against a
+copy of the undriven one with 25 ps added to one value of ``tx_valid``'s
+rising arc, and on the slow model against the fast one.
+
 Not run on this layout: the clocks item, further DRC draws, and a whole
 ``signoff run`` in one session, which does not fit in the machine's memory.

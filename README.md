@@ -68,7 +68,7 @@ timing, clock and power figures that rest on it are estimates, marked *est.*
 | Keep-out, pins by edge, bank rows, 16 chains | floorplan rules | the floorplan check passes on the placed design (CI) and the routed design | met |
 | Control outputs after reset | never unknown | none unknown (`make reset-states`) | met |
 | Scan chains flush in shift | every bit at every output | 16 chains pass on the placed netlist in CI and on the routed netlist (`make scan-shift`) | met |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC; integration and per-bank note | `make handoff` writes them from the routed database, and `make check-handoff` reads each back and passes: the abstract against the technology LEF and the netlist, the SDC and SPEF against the netlist, and each timing model at the port budgets within 20 ps of the block's own slack (*est.*); doc/integration.rst | met |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC; integration and per-bank note | `make handoff` writes them from the routed database, and `make check-handoff` reads each back and passes: the abstract against the technology LEF and the netlist, the SDC and SPEF against the netlist, each timing model at the port budgets within 20 ps of the block's own slack (*est.*), and each model written again with no driving cell on the clock pins within 0.5 ps of it at every common table point (0.09 ps at most); doc/integration.rst | met |
 
 ## RTL freeze
 
@@ -158,7 +158,7 @@ versions and which step each runs are listed in `tools/README.rst`.
 | `make cts`, `make groute` | clock tree, global route |
 | `make route`, `make eco`, `make finish`, `make gds` | fill and detailed route, setup and hold repair on the routed design, extraction, GDS |
 | `make signoff` | the GDS, then `signoff run signoff/dorado_ofm.toml` and the project's own checks (reset states, scan shift of the routed netlist, routed-design checks, port registers' clocks); passes only on SIGNOFF PASS. The block is flat, so there is no timing across a hierarchy to check |
-| `make handoff`, `make check-handoff` | hand-off views of the routed block in `build/flow/handoff/` (GDS, abstract LEF, netlist, SPEF, functional SDC, timing models at the slow and fast corners), and their read-back against the technology LEF, the netlist and the port budgets |
+| `make handoff`, `make check-handoff` | hand-off views of the routed block in `build/flow/handoff/` (GDS, abstract LEF, netlist, SPEF, functional SDC, timing models at the slow and fast corners), and their read-back against the technology LEF, the netlist and the port budgets, and of each model against one written with no drive on the clock pins |
 | `make check-final` | floorplan, scan and threshold targets of the routed design, and no M1 to M4 wire over the keep-out |
 | `make check-port-clocks` | clock arrival at the port registers against their mean, and clock pin slew, of the routed design at every corner |
 | `make equivalence` | placed netlist against the RTL |
