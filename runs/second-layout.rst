@@ -234,6 +234,10 @@ running beside its first minutes::
     Bench: test=switch_edge pass in 1.2 s
     Bench: test=reset_split pass in 0.1 s
 
+On commit 50cf4a0, which changes only documents, ``make ci`` passed on a
+clean checkout with an empty HOME in 20.7 minutes, with a one-minute layout
+session beside its start; its early sign-off took 17.5 minutes of it.
+
 Mutants are caught 26 of 30, and 17 of 20 in control. The check's proof of
 the survivors ran out of memory beside the other runs and was not made, as
 it notes. Line coverage is 99.6% and branch coverage 99.8%. The twelve runs
