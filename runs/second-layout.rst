@@ -173,19 +173,22 @@ DRC (``--only drc -j 2``, ``build/signoff-drc``, 74 minutes, at most 14 GB)::
             note: the deck ran on 232 of the die's 1160 windows; --seed draws others
             note: 123650 markers lie in 16 rules that stock blocks break too, and are not judged
 
-Two more draws were run on this layout in a later session, side by side with
-the clocks run, each in a 15 GB memory group (``--only drc -j 2 --seed 2``,
-``build/signoff-drc-seed2``, 83 minutes, and ``--seed 3``,
-``build/signoff-drc-seed3``, 83 minutes)::
+Four more draws were run on this layout in a later session, two at a time,
+side by side with the clocks run, each in a 15 GB memory group
+(``--only drc -j 2 --seed N`` for N from 2 to 5, ``build/signoff-drc-seedN``,
+83 to 87 minutes each)::
 
-    PASS  drc          3 of 3 items passed, 5001 s
-            note: the deck ran on 232 of the die's 1160 windows; --seed draws others
+    seed 2: PASS  drc          3 of 3 items passed, 5001 s
             note: 120054 markers lie in 14 rules that stock blocks break too, and are not judged
-    PASS  drc          3 of 3 items passed, 4948 s
-            note: the deck ran on 232 of the die's 1160 windows; --seed draws others
+    seed 3: PASS  drc          3 of 3 items passed, 4948 s
             note: 120791 markers lie in 14 rules that stock blocks break too, and are not judged
+    seed 4: PASS  drc          3 of 3 items passed, 5230 s
+            note: 116721 markers lie in 16 rules that stock blocks break too, and are not judged
+    seed 5: PASS  drc          3 of 3 items passed, 5136 s
+            note: 125791 markers lie in 14 rules that stock blocks break too, and are not judged
 
-The three draws may overlap, and the other windows were not run.
+Each draw is 232 of the die's 1,160 windows. The five draws may overlap, and
+the windows outside them were not run.
 
 Routing (``--only routing -j 4``, ``build/signoff-routing``, 45 minutes, at
 most 23 GB)::
@@ -302,6 +305,5 @@ its 0.09 ps, which was not traced further. The comparison fails on the slow hand
 copy of the undriven one with 25 ps added to one value of ``tx_valid``'s
 rising arc, and on the slow model against the fast one.
 
-Not run on this layout: the clocks item, DRC in the windows outside the three
-draws, and a whole
-``signoff run`` in one session, which does not fit in the machine's memory.
+Not run on this layout: the clocks item, DRC in the windows outside the five
+draws, and a whole ``signoff run`` in one session, which does not fit in the machine's memory.

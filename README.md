@@ -60,7 +60,7 @@ timing, clock and power figures that rest on it are estimates, marked *est.*
 | Power | sign-off | 178.1 mW at the typical corner on the bench's workload run, `func`, `clk` at 1 ns, 4 of 4 items pass (`build/signoff-power`; glitches left out and the banks counted only as their Liberty gives, as the check notes) (*est.*) | met |
 | Static drop | 3% | 2.24% on VDD (15.7 mV), 1.61% on VSS, fed over the M9 pins, with the banks' own M5 and M7 straps (`build/signoff-power`) (*est.*) | met |
 | LVS of the GDS | sign-off | pass, 7 of 7: 0 of 387,413 nets open, 0 shorts, every port labelled (`build/signoff-lvs`) | met |
-| DRC of the GDS | sign-off | no judged marker in three draws of 232 of the 1,160 windows each (the default, `--seed 2` and `--seed 3`), with the banks drawn from the corrected copy of their abstract (`build/signoff-drc`, `-seed2`, `-seed3`, 74 to 83 minutes each); the draws may overlap, and other windows were not run on this layout | met |
+| DRC of the GDS | sign-off | no judged marker in five draws of 232 of the 1,160 windows each (the default and `--seed` 2 to 5), with the banks drawn from the corrected copy of their abstract (`build/signoff-drc`, `build/signoff-drc-seed2` to `-seed5`, 74 to 87 minutes each); the draws may overlap, and other windows were not run on this layout | met |
 | RTL against the routed netlist | sign-off | pass: 569 of 569 outputs, 50,047 of 50,054 registers' next states, every clock, reset and bank input proved; the 7 bits of the write stage's occupancy count rest on 64 random runs of 20,000 cycles with no difference, so it is not a full proof, as the check notes (`build/signoff-rtl`, 34 minutes, at most 42 GB with page cache) | met |
 | Gate simulation | sign-off | pass: the twelve runs on the synthesized and the routed netlist, each from three random starts and from all ones, 24 of 24 items (`build/signoff-gatesim`, 35 minutes) | met |
 | SLVT share | at most 32% | 13.7% routed | met |
