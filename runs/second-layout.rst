@@ -202,9 +202,30 @@ first start lost one tile's rules session to the machine's memory, when a
 run of the port clock check was started beside it, and was run again alone
 with the power group.
 
-The clocks item was not run on this layout; its reason in the open items
-still holds with the command at version 1.6d. ``make check-port-clocks``
-stands in, run here one corner after another in a 13 GB memory group::
+Clocks and constraints (``--only clocks,sdc,constrained,exceptions -j 8``,
+``build/signoff-clocks``, 4.8 hours in a 40 GB memory group, at most 18.3 GB
+with page cache, in a later session beside the DRC draws). The command
+timed the six mode and corner pairs one at a time, about 20 minutes each,
+then audited ``func`` (83 minutes) and ``shift`` (74 minutes) one after the
+other on one core::
+
+    PASS  exceptions   3 of 3 items passed, 17197 s
+    PASS  clocks       16 of 16 items passed, 17198 s
+            note: nothing fails under the pending row dorado_ofm:clocks in signoff 1.6d: remove the row if its fault is mended
+    PASS  constrained  19 of 19 items passed, 17198 s
+            note: timed by set_max_delay alone, with no port budget: presetn, rst_n
+    PASS  sdc          21 of 21 items passed, 17199 s
+
+At the slow corner the 1,143 ``clk`` port registers lie within 23.9 ps of
+their mean of 346.6 ps (at most 50), and the 78 ``pclk`` ones within 1.0 ps.
+The clock pin slew is 28.5 ps at the typical corner (at most 60), over
+50,054 pins. The ``dorado_ofm:clocks`` open item was removed. The earlier
+estimate of about 7 hours came from a ``func`` audit of 2.4 hours on a
+layout of the first pass; on this layout it took 83 minutes.
+
+``make check-port-clocks``, the project's own check, was run too, one corner
+after another in a 13 GB memory group. It also counts the banks' clock pins
+in its slew and lists the output FIFO's clock gate::
 
     Check: port clocks of build/flow/9_final.def at corner SS
       ok    clk: 1144 port registers, mean 319.3 ps, farthest 25.2 ps from it (u_frame_buffer.g_bank[1].read_word[0]$_DFF_P_/SI), at most 30
@@ -305,5 +326,6 @@ its 0.09 ps, which was not traced further. The comparison fails on the slow hand
 copy of the undriven one with 25 ps added to one value of ``tx_valid``'s
 rising arc, and on the slow model against the fast one.
 
-Not run on this layout: the clocks item, DRC in the windows outside the five
-draws, and a whole ``signoff run`` in one session, which does not fit in the machine's memory.
+Not run on this layout: DRC in the windows outside the five draws, and a
+whole ``signoff run`` in one session, which does not fit in the machine's
+memory.

@@ -20,7 +20,7 @@ the router's own check free of violations and setup and hold repaired on the
 routed design, and `make handoff` writes its hand-off views from the routed
 database. The sign-off command was run group by group on that layout,
 since a whole run does not fit in the build machine's 48 GB at this size.
-Setup and hold at every mode and corner, slew, capacitance and port buffers, static drop, power, the routed netlist against the RTL, equivalence, structure, crossings, routing (rules, opens and shorts), DRC, LVS, placement, macros and the supply grid pass. Gate simulation of the synthesized and the routed netlists passes, and the sdc, constrained and exceptions items pass on the routed netlist in the command's early mode. The size fails and is listed. With `tx_ready` held high and the clients above the line rate, beyond the ingress rule, the pool drops words, and that run is listed too. The clocks item has no verdict, because its run outlasts the build machine's window; the project's own check of the port registers' clock arrival stands in and passes (below).
+Setup and hold at every mode and corner, slew, capacitance and port buffers, the clock tree and port registers' clock arrival, the constraints, exceptions and constrained paths, static drop, power, the routed netlist against the RTL, equivalence, structure, crossings, routing (rules, opens and shorts), DRC, LVS, placement, macros and the supply grid pass. Gate simulation of the synthesized and the routed netlists passes. The size fails and is listed. With `tx_ready` held high and the clients above the line rate, beyond the ingress rule, the pool drops words, and that run is listed too.
 
 ## Targets and results
 
@@ -51,8 +51,8 @@ timing, clock and power figures that rest on it are estimates, marked *est.*
 | Setup and hold, flow's extraction | not negative | +17.8 ps, +10.2 ps after the routed-design repair (*est.*) | met |
 | Sign-off timing, every mode and corner | not negative | slack passes 42 of 42 items, every mode and corner (`build/signoff-timing`); worst setup +27.8 ps at the slow corner, on the register bus from the APB side's address holding register to the read-data return register, worst hold +9.8 ps at the fast corner (*est.*) | met |
 | Slew, capacitance, fanout, port buffers | sign-off | slew, capacitance and port buffers pass at every mode and corner, 13 of 13 items; neither Liberty nor the constraints limit fanout, as the check notes (`build/signoff-timing`) | met |
-| Constraints, exceptions, constrained paths | sign-off | sdc 21 of 21, constrained 19 of 19 and exceptions 3 of 3 pass on the routed netlist in the early mode, with ideal clocks and no parasitics (`build/signoff-early-final`), and on the placed design in CI | met |
-| Clock tree: port registers, clock pin slew | sign-off | no verdict: the item's run takes about 7 hours, longer than a run can last here (`dorado_ofm:clocks`, reason starts with 'tool:'). Stand-in `make check-port-clocks` passes: `clk` port registers within 25.2 ps of their mean at the slow corner, `pclk` within 0.7 ps, clock pin slew 44.1 ps at the typical corner (*est.*); the output FIFO's clock gate on the `tx_ready` path is 90.0 ps early at the typical corner and is not judged | open |
+| Constraints, exceptions, constrained paths | sign-off | sdc 21 of 21, constrained 19 of 19 and exceptions 3 of 3 pass on the routed design with propagated clocks and extracted wires (`build/signoff-clocks`, 4.8 hours with the clocks item), and on the placed design in CI | met |
+| Clock tree: port registers, clock pin slew | sign-off | clocks 16 of 16 pass (`build/signoff-clocks`): the 1,143 `clk` port registers within 23.9 ps of their mean at the slow corner (at most 50), the `pclk` ones within 1.0 ps, clock pin slew 28.5 ps at the typical corner (at most 60). The own `make check-port-clocks` also passes (`clk` within 25.2 ps, bank clock pins included in its slew, 44.1 ps) | met |
 | Routed netlist equal to the synthesized one | sign-off | pass | met |
 | Structure of the routed netlist | sign-off | pass, five unread write-data bits listed | met |
 | Clock-domain crossings | sign-off | pass, 6 of 6 | met |
@@ -121,28 +121,14 @@ Open (each with its figure in `signoff/pending` and `runs/`):
 - The calendar switch is not aligned to the FlexE overhead frame.
 - `make ci` took 20.7 minutes on a clean checkout of commit 50cf4a0 with an
   empty HOME and a one-minute layout session beside its start, 17.0 minutes
-  on commit 968ada9 with an empty HOME and the machine to itself, 16.6 minutes on commit 55c56c2 with
-  an empty HOME, with two sign-off groups still running beside its first
-  minutes, 18.0 minutes on commit 635b2ca with the machine to itself, 19.8
+  on commit 968ada9 with an empty HOME and the machine to itself, 16.6
+  minutes on commit 55c56c2 with an empty HOME, with two sign-off groups
+  still running beside its first minutes, 18.0 minutes on commit 635b2ca with the machine to itself, 19.8
   minutes on commit b2e6ce0 and 20.3 minutes on commit 6a62596, against the
   20 aimed at. The early sign-off sets the length: run
   alone on the placed design it takes 16.5 minutes (5.5 for the six timing
   sessions side by side, 10.5 for the constraint audit of each mode on one
   core), after 3 minutes of synthesis and placement.
-- The clock tree item of the sign-off has no verdict on the routed design.
-  Its run times the six mode and corner pairs one at a time (about 21
-  minutes each) and then audits each mode's constraints on one core (2.4
-  hours for `func`), about 7 hours in all, longer than a run can last on
-  the build machine. It is listed with a reason that starts with 'tool:'.
-  A second attempt with version 1.6d of the command also timed its first
-  pair alone (21.1 minutes) and was stopped.
-  It was not started again on this layout: the command is still at version
-  1.6d, and the other groups needed the machine's memory.
-  The project's own `make check-port-clocks` stands in and passes, but it
-  does not judge the output FIFO's clock gate, whose clock is 90.0 ps ahead
-  of the port registers' mean at the typical corner. The gating check at
-  that gate's enable is among the paths of the sign-off's timing run, whose
-  slack items pass at every mode and corner.
 
 ## Building
 
