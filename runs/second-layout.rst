@@ -271,7 +271,9 @@ running beside its first minutes::
 
 On commit 50cf4a0, which changes only documents, ``make ci`` passed on a
 clean checkout with an empty HOME in 20.7 minutes, with a one-minute layout
-session beside its start; its early sign-off took 17.5 minutes of it.
+session beside its start; its early sign-off took 17.5 minutes of it. On
+commit 6627674, which removes the clocks item from the open items, it passed
+in 16.4 minutes with the machine to itself.
 
 Mutants are caught 26 of 30, and 17 of 20 in control. The check's proof of
 the survivors ran out of memory beside the other runs and was not made, as

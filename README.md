@@ -119,8 +119,9 @@ Open (each with its figure in `signoff/pending` and `runs/`):
   closes regardless.
 - The store holds 51 rounds per client, short of 256 words per client.
 - The calendar switch is not aligned to the FlexE overhead frame.
-- `make ci` took 20.7 minutes on a clean checkout of commit 50cf4a0 with an
-  empty HOME and a one-minute layout session beside its start, 17.0 minutes
+- `make ci` took 16.4 minutes on a clean checkout of commit 6627674 with an
+  empty HOME and the machine to itself, 20.7 minutes on commit 50cf4a0 with
+  a one-minute layout session beside its start, 17.0 minutes
   on commit 968ada9 with an empty HOME and the machine to itself, 16.6
   minutes on commit 55c56c2 with an empty HOME, with two sign-off groups
   still running beside its first minutes, 18.0 minutes on commit 635b2ca with the machine to itself, 19.8
